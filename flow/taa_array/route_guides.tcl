@@ -1,4 +1,46 @@
-# taa_array after global route: the tile clk pins back, with their guides
+# taa_array after global route: repair, and the tile clk pins back with
+# their guides
+
+# Repair on global-route parasitics
+#
+# This runs while the tile clk pins are still off their nets, so it times
+# the top's own paths and leaves those to and from the tiles unclocked.
+# Without it, the chunk buffer's select gates drove the wires to the far
+# feeders at up to 550 ps of slew, and the top was at -172 ps.
+#
+# Each change is routed incrementally, with overflow allowed. Without that,
+# the router stopped (GRT-0232) on two cells beside the edge of a tile, where
+# no horizontal layer is free, and the detailed router clears such a few
+# cells. Routing every net again instead detoured other nets and undid the
+# repair (-117 ps).
+estimate_parasitics -global_routing
+grt::set_allow_congestion 1
+repair_design_helper
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+grt::set_allow_congestion 1
+repair_timing_helper
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement
+foreach name {congestion_post_repair_design congestion_post_repair_timing} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  if {[file exists $file]} {
+    set report [open $file]
+    puts "route: [regexp -all {violation type} [read $report]] overflowed grid cells in $name.rpt"
+    close $report
+  } else {
+    puts "route: no $name.rpt written"
+  }
+}
+
+# Tile clock pins back
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -44,3 +86,16 @@ dict for {net pins} $nets {
   }
 }
 puts "route: [dict size $nets] tile clock nets back on their [llength [concat {*}[dict values $nets]]] pins, with guides"
+
+# Timing with the tile clocks back, on global-route parasitics. The tile
+# clock nets have no global route to their pins, so their wire to the pins
+# is missing here.
+estimate_parasitics -global_routing
+foreach corner {slow fast} side {max min} {
+  puts [format "route: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
+    [expr {$side eq "max" ? "setup" : "hold"}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]}]]
+}
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
