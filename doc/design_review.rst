@@ -62,10 +62,15 @@ has no result yet, and the README's open items list it.
      - serious
      - Tile insertion planned at 220 ps, and models written with delay arcs
        free of derate and check arcs carrying the tile's derates.
-     - flat against model comparison (``make model-vs-flat``): on two routed
-       tiles abutted, the current models are off by up to 95 ps, and checks
-       shifted by the derates, slew tables and an earliest clock-to-output
-       arc come within 7 ps; the top's comparison is planned
+     - flat against model comparison (``make model-vs-flat``). On two
+       routed tiles abutted, models written straight from
+       ``write_timing_model`` were off by up to 58 ps in setup and 95 ps in
+       hold on 468 of 468 hop pins. The views script now shifts each check
+       by what the derates do to it, makes the checks tables over the data
+       slew and adds an earliest clock-to-output arc
+       (``flow/taa_tile/model_arcs.tcl``), and all 468 pins then lie within
+       -6.7 to +6.0 ps at SS and FF in both modes. The top's own comparison
+       across all 16 tiles is planned
    * - R5
      - A column chunk's cost holds for its eight token chunks, so dense chunks
        come in runs that a three-chunk window cannot hide. At 12 lanes the

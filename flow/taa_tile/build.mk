@@ -49,7 +49,9 @@ tile-early:
 # The top reads the tile's LEF and one Liberty model per corner, from the
 # routed tile when it is newer than the placed one, else from the placed. Each model is
 # written in a session with only its own corner loaded, because with several
-# loaded every model gets the slow clock-to-output. The top may read the
+# loaded every model gets the slow clock-to-output. write_timing_model
+# leaves out the derates and the earliest clock-to-output, so
+# flow/taa_tile/model_arcs.tcl adds both to each model. The top may read the
 # views at any time, so they are written apart and replaced together.
 TILE_VIEW_SOURCE ?= $(shell test $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb && echo 6_final || echo 3_place)
 TILE_VIEW_NAMES  := taa_tile.lef taa_tile_slow.lib taa_tile_typ.lib taa_tile_fast.lib
@@ -61,7 +63,8 @@ tile-abstract: tile-place
 
 tile-views: $(TILE_RESULTS)/taa_tile.views
 
-view_inputs := $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/taa_tile/views.tcl flow/taa_tile/views.sdc
+view_inputs := $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb flow/taa_tile/views.tcl flow/taa_tile/views.sdc \
+               flow/taa_tile/model_arcs.tcl
 write_view = $(call orfs,taa_tile) run RUN_SCRIPT=$(CURDIR)/flow/taa_tile/views.tcl \
 	VIEW=$(1) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(TILE_VIEW_DIR) \
 	CORNER=$(2) CORNERS= RUN_LOG_NAME_STEM=views_$(1) >/dev/null

@@ -12,19 +12,39 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 read_sdc $::env(PROJECT_ROOT)/flow/taa_tile/views.sdc
+
+# Clocks are propagated before any estimate, which otherwise leaves the
+# nets of an ideal clock without wire.
+if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+#
+# The routed tile takes sign-off's extraction of this corner when it was
+# made from this database, so that the models and flat timing see the same
+# wires. A tile routed again since then falls back to the flow's own SPEF.
 source $::env(LAYER_PARASITICS_FILE)
-if {[file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
+set odb $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set signoff_spef $::env(PROJECT_ROOT)/build/signoff/taa_tile/parasitics/[dict get {WC SS TC TT BC FF} $::env(CORNER)].spef
+if {$::env(VIEW_SOURCE) eq "6_final" && [file exists $signoff_spef]
+    && [file mtime $signoff_spef] >= [file mtime $odb]} {
+  puts "views: parasitics from $signoff_spef"
+  read_spef $signoff_spef
+} elseif {[file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
+  puts "views: parasitics from $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef"
   read_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 } else {
   estimate_parasitics -placement
-}
-if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
-  set_propagated_clock [all_clocks]
 }
 
 # The model must not count the clock's source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -cell_name $::env(DESIGN_NAME) ${out}_$::env(VIEW).lib
+
+# Checks with the top's derates, early clock-to-output for hold
+source $::env(PROJECT_ROOT)/flow/taa_tile/model_arcs.tcl
+fix_model_arcs ${out}_$::env(VIEW).lib 0.95 1.05
 
 # Feedthrough functions
 #
