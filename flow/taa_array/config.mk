@@ -86,4 +86,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # Finishing
 export ADDITIONAL_GDS        = $(TILE_VIEWS)/6_final.gds
+export POST_DENSITY_FILL_TCL = $(TOP_DIR)/names.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl

@@ -14,9 +14,23 @@ foreach corner $::env(CORNERS) {
 }
 
 # Clock arrival at the tile pins and the top's own flops
-set tile_pins [get_pins u_tile_*/clk]
-set late [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
-set early [lmap pin $tile_pins {get_property $pin arrival_min_rise}]
+proc pin_arrival {name side} {
+  set found ""
+  foreach vertex [[sta::find_pin $name] vertices] {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set time [sta::time_sta_ui [[$paths next] arrival]]
+      if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+set tile_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
+set late [lmap pin $tile_pins {pin_arrival $pin max}]
+set early [lmap pin $tile_pins {pin_arrival $pin min}]
 puts [format "final: tile clock pins from %.1f to %.1f ps late at the slow corner, from %.1f ps early at the fast one" \
   [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
 foreach clock {clk hclk} {
