@@ -59,3 +59,36 @@ plusargs = [
   "+test=completion_crossing +kind=1",
   "+test=completion_crossing +kind=2",
 ]
+
+# Register bits that the interface's register map fixes: bits 16 to 31 of
+# every register but ID read 0, and those of ID that are 0 in 0x7AA0 are
+# tied low. Writes use K's ten bits at most, and htrans[1] alone tells a
+# transfer (NONSEQ, SEQ) from IDLE and BUSY.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]",
+         "ahb_hrdata[22]", "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[31]"]
+reason = "read data bits that are 0 in every register, the ID constant 0x7AA0 in bits 31 to 16 included"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+         "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+         "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 9, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+
+# Crossings between hclk and clk, the command handshake and status of the
+# specification's clocking section
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.busy_c", "u_cdc.cmd_ack", "u_cdc.compute_rst", "u_cdc.done_toggle", "u_regs.cmd_req_h",
+        "u_res_collect.overflow", "u_cdc.u_fabric_rst_sync.u_sync.q"]
+reason = "single-bit levels and toggles (the four-phase command request and acknowledge, busy, pass done, compute reset, overflow and the synchronized fabric reset), each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_k_h"]
+to = ["u_cdc.cmd_k"]
+reason = "K is held from before the command request rises until its acknowledge, and is taken on the compute side only when the synchronized request offers the command"
