@@ -85,7 +85,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top xcheck tile-check top-check scan-flush own-timing
 
 # Layout pictures for runs/ and the README, drawn by KLayout from each
-# level's placed database and the routed tile
+# level's placed and routed databases
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
@@ -102,3 +102,4 @@ pictures:
 	$(call picture,$(TILE_RESULTS)/3_place.odb,taa_tile_placed,400,640)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,taa_array_placed,500,720)
 	$(call picture,$(TILE_RESULTS)/6_final.odb,taa_tile_routed,400,640)
+	$(call picture,$(TOP_RESULTS)/6_final.odb,taa_array_routed,500,720)

@@ -4,9 +4,9 @@ Runs
 One row per run of the physical flow that decided something. Slack is at the
 slow corner (SS, 0.63 V, 100 C) with 30 ps of setup uncertainty on ``clk`` and
 60 ps on ``hclk`` and 5% OCV, hold at the fast corner, both with ideal clocks
-until a tree is built. Overflow and DRC count need global and detailed
-routing, which no run has reached yet. Each record is in the file named in
-the first column.
+until a tree is built. Overflow is the global router's, and the DRC count
+is the detailed router's. Each record is in the file named in the first
+column.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,21 @@ the first column.
      - 0
      - 0 (router), DRC pass
      - 6,306 (44,694 cells)
+   * - ``top-route-1``
+     - top, repair at global route (run 19)
+     - global route
+     - -6.4
+     - -15.6
+     - -80.4
+     - 2 grid cells
+     - not routed
+     - not measured
+   * - ``top-route-2``
+     - top, routed (run 21)
+     - GDS and full sign-off
+     - -108.4
+     - -742
+     - -65.0
+     - 2 grid cells
+     - 8 (router)
+     - 47,532 own cells (synthesis)
