@@ -34,6 +34,37 @@ Clocks and resets
 Both clocks must run while their reset is low. The ``act_*``, ``wt_*`` and
 ``res_*`` ports belong to ``clk`` and the ``ahb_*`` ports to ``hclk``.
 
+The block's port registers are clocked well after the clock pins, because
+the top's tree is balanced to the tiles' own trees. Input and output timing
+is therefore given from the mean clock arrival at the port registers, not
+from the clock pin, and the integrating design should delay its own launch
+and capture clocks for these ports by about the same amount or budget for
+the difference. The figures below come from the sign-off run on the first
+routed top and will move as its timing is closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival at SS
+     - at TT
+     - at FF
+   * - ``clk``
+     - 1,165 (``act_*``, ``wt_*``, ``res_*``)
+     - 470 ps
+     - 386 ps
+     - 341 ps
+   * - ``hclk``
+     - 53 (``ahb_*``)
+     - 65 ps
+     - 49 ps
+     - 40 ps
+
+The input and output windows of each port group are the specification's
+(section Chain hop budget and the port budgets that follow it), counted from
+these arrivals.
+
 Data ports
 ----------
 

@@ -58,6 +58,8 @@ proc net_loads {net skip} {
 }
 
 # Worst setup and hold slack through every signal pin of the tiles, in ps.
+# The tile's model lists its supply pins as plain inputs, and the flat
+# netlist has none, so VDD and VSS are left out.
 # Pin slacks are read with clock reconvergence pessimism removal off,
 # because OpenSTA credits it to the slack of an inner pin where the path
 # itself gets none. Both views lose the same credit, which lies in the top's
@@ -69,6 +71,7 @@ proc write_boundary {file} {
   foreach inst [tile_instances] {
     foreach pin [get_pins $inst/*] {
       if {[get_full_name $pin] eq "$inst/clk" || [get_property $pin direction] ni {input output}} continue
+      if {[get_name $pin] in {VDD VSS}} continue
       set setup INF
       set hold INF
       foreach load [far_loads $pin] {
