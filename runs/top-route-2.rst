@@ -61,10 +61,19 @@ grid, power, IR, corners, constrained, exceptions and sdc. Structure and
 crossings failed for lack of entries, which the configuration now has;
 they pass on the same layout in a run of their own
 (``--only structure,crossings``). Size (47,532 cells), slack, electrical,
-clocks, routing, LVS (the two clk pin shorts), rtl and parasitics fail and
-are listed in ``signoff/pending``; parasitics is a limit of the command,
-since the 5,640 nets it names are the chain hops between abutted tiles,
-which have no wire.
+clocks, routing, LVS (the two clk pin shorts), rtl, DRC and parasitics fail
+and are listed in ``signoff/pending``, with record, since the top has no row
+in ``runs/signoff.csv`` yet. The verdict line was::
+
+  SIGNOFF FAIL taa_array (not signed off): 18 passed; failed: rtl, structure,
+  crossings, routing, drc, lvs, parasitics, slack, clocks, electrical,
+  record; open: size
+
+DRC found 44,825 V6 spacing markers in the top grid's via stacks from M5 to
+M8, which have no cut pitch, and 556 M6 width markers beside them, on the
+456 of 2,280 windows that the deck ran on (the deck took 49 minutes).
+Parasitics is a limit of the command, since the 5,640 nets it names are the
+chain hops between abutted tiles, which have no wire.
 
 No repair has been made on the routed top. On the worst hold path at FF,
 tile 1_3's clock pin sees the edge at 150.9 ps and its result bit leaves at
