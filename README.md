@@ -37,11 +37,8 @@ from its routed database (`runs/top-route-2.rst`: RTL of commit `5f7c29b`,
 route stage of commit `959d70f`, finishing stage of commit `a683c46`) and the
 full sign-off run on it, with the tile views of commit `c3d7c2e`. Timing is
 with propagated clocks on extracted wires, 5% OCV and the specification's
-uncertainty. CI passed on commit `c3d7c2e` (`ci: 10 passed, 0 failed`, 32
-minutes, from a fresh clone with an empty HOME); later commits change the
-top's finishing stage, the top's sign-off entries, the scan and timing
-scripts and documents, none of which CI runs except the sign-off
-configuration.
+uncertainty. CI passed on commit `be9ca2a` (`ci: 10 passed, 0 failed`, 46
+minutes, from a fresh clone with an empty HOME).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
