@@ -2,7 +2,7 @@
 
 taa_array_synth     := rtl/taa_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
                        flow/taa_array/flow.sdc flow/taa_array/constraints.sdc flow/taa_array/tile_lef.tcl \
-                       flow/taa_array/synth_names.tcl \
+                       flow/taa_array/synth_names.tcl flow/taa_array/synth_mux.v \
                        $(addprefix build/flow/taa_tile/results/asap7/taa_tile/base/taa_tile,.lef _slow.lib _fast.lib)
 taa_array_floorplan := flow/taa_array/floorplan.tcl flow/taa_array/layout.tcl flow/taa_array/pins.tcl \
                        flow/taa_array/macros.tcl flow/taa_array/pdn.tcl flow/taa_array/setup.tcl flow/common/scan.tcl
