@@ -68,7 +68,15 @@ place_group {act_valid act_ready act_data} west M4 $middle_south $middle_north
 place_group {wt_valid wt_ready wt_dest wt_data} north M5 $layout::margin $layout::array_x
 
 # Result port, beside the collector
-place_group {res_valid res_ready res_data} east M4 $middle_south $middle_north
+#
+# res_valid and res_ready stand in the middle of the data bits. res_ready
+# enables the clock gates of the collector's output register, which spans
+# the data pins; from the south end of the group its wire to the far gates
+# was 240 um long, and setup into the gate enables missed by 60 ps.
+set result_data [bus_ports res_data]
+set result_half [expr {[llength $result_data] / 2}]
+place_ports [concat [lrange $result_data 0 [expr {$result_half - 1}]] res_valid res_ready \
+  [lrange $result_data $result_half end]] east M4 $middle_south $middle_north
 
 # South edge under the west strip
 #
