@@ -15,10 +15,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Each cut of the stacks gets its own M6 pad. A single pad over the M8 strap
-# is 1.57 um tall, against at most 0.64 um for M6, and its cuts stand 34 nm
-# apart where V6 needs 45.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -split_cuts {M6 0.096}
+# Each cut of the stacks gets its own M6 and M7 pads. A single M6 pad over
+# the M8 strap is taller than M6 allows and crowds its V6 cuts, and a V7
+# array ends flush with its M7 pad where V7 needs 11 nm on two opposite
+# sides. The 0.11 um pitch keeps the 70 nm tall M7 pads 40 nm apart.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.11 -split_cuts {M6 0.11 M7 0.11}
 # Wider cut pitch than pdngen's default, which fails the GDS wire check.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
