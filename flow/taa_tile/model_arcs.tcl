@@ -6,7 +6,9 @@
 # session what the top's derates and the data slew do to each input check,
 # and how far each output's earliest arrival lies below its latest, and edit
 # the written file to match. Call it right after write_timing_model.
-proc fix_model_arcs {lib_file early late {slews {5 10 20 40 80 160}}} {
+# The data slew axis runs to 640 ps because some top nets reach a tile
+# input at 490 ps, and the top must not extrapolate the checks there.
+proc fix_model_arcs {lib_file early late {slews {5 10 20 40 80 160 320 640}}} {
   set sources {}
   foreach clock [get_clocks *] {
     foreach source [get_property $clock sources] {
