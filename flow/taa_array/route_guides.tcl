@@ -13,6 +13,15 @@
 # no horizontal layer is free, and the detailed router clears such a few
 # cells. Routing every net again instead detoured other nets and undid the
 # repair (-117 ps).
+#
+# Global route sees some nets shorter than the detailed router leaves them:
+# on the build of runs/top-route-4.rst, 61 pins that this repair had left
+# within the 320 ps slew limit reached up to 449 ps at SS, and 25 paths that
+# it had left 5 ps over hold missed by up to 6 ps at FF. These repairs
+# therefore keep a margin of their own (TOP_ROUTE_SLEW_MARGIN, in percent of
+# the limit, and TOP_ROUTE_HOLD_MARGIN, in ps).
+set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
 repair_design_helper
