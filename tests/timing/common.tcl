@@ -86,6 +86,75 @@ proc check_parasitics {file} {
   }
 }
 
+# Port budgets from the top's own registers
+#
+# The top's SDC sources the sign-off helper, whose at_mean_arrival counts
+# the port budgets from the register nearest the mean clock arrival of every
+# register it can see. Sign-off runs it in openroad, which leaves the blocks
+# (tiles and SRAMs) out. In sta the helper sees no blocks. It would then
+# count the SRAMs and the tile models too, and in the flat session every
+# flop inside the tiles, so each view would take its own reference. We
+# therefore override two of the helper's procs in our own sessions, each
+# time an SDC has sourced the helper. ::clock_arrival::latencies keeps only
+# the standard-cell registers placed directly in the top, and
+# at_mean_arrival stops the session when a clock reaches none of them.
+proc own_port_registers {} {
+  trace add execution source leave take_own_registers
+}
+
+proc take_own_registers {command code result op} {
+  if {$code != 0 || [info commands ::clock_arrival::latencies] eq ""} return
+  if {[info body ::clock_arrival::latencies] eq {::own_registers::latencies $skip}} return
+  foreach {name helper} {::clock_arrival::latencies ::clock_arrival::helper_latencies
+                         ::at_mean_arrival ::clock_arrival::helper_at_mean_arrival} {
+    catch {rename $helper ""}
+    rename $name $helper
+  }
+  proc ::clock_arrival::latencies {{skip {}}} {::own_registers::latencies $skip}
+  proc ::at_mean_arrival {clock} {::own_registers::at_mean_arrival $clock}
+}
+
+namespace eval ::own_registers {
+  proc latencies {skip} {
+    set top [sta::top_instance]
+    set own {}
+    dict for {clock pins} [::clock_arrival::helper_latencies $skip] {
+      dict for {pin corners} $pins {
+        set inst [$pin instance]
+        if {[$inst parent] eq $top && [string match *_ASAP7_75t_* [[$inst cell] name]]} {
+          dict set own $clock $pin $corners
+        }
+      }
+    }
+    return $own
+  }
+
+  proc at_mean_arrival {clock} {
+    set words [::clock_arrival::helper_at_mean_arrival $clock]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+      error "at_mean_arrival: $clock reaches no register of the top's own, so its port budgets have no reference"
+    }
+    dict set ::port_references [lindex $words 1] [get_full_name [lindex $words $index+1]]
+    return $words
+  }
+}
+
+# The reference register of each clock's port budgets, one line a clock.
+# A session whose SDC took none fails, because its ports would then be
+# timed from a different point than sign-off's.
+proc write_port_references {file} {
+  if {![info exists ::port_references] || ![dict size $::port_references]} {
+    error "the SDC took no port reference from the top's own registers"
+  }
+  set channel [open $file.new w]
+  dict for {clock pin} $::port_references {
+    puts $channel "$clock\t$pin"
+  }
+  close $channel
+  file rename -force $file.new $file
+}
+
 # Leaf load pins beyond a boundary pin: inside the tile for an input, on
 # the far side of the net for an output. Every path through the boundary
 # pin reaches one of them, and nothing else reaches them.

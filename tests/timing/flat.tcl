@@ -3,7 +3,7 @@ source tests/timing/common.tcl
 
 set out $::env(OUT)
 file mkdir $out
-file delete -force $out/summary.tsv
+file delete -force $out/summary.tsv $out/references.tsv
 
 # Design: both netlists, then the parasitics. A tile's SPEF joins its half
 # of every boundary net to the net that the top's SPEF has already made, so
@@ -31,8 +31,10 @@ foreach inst [tile_instances] {
 
 # Constraints of the mode, on the built tree
 set ::clock_tree_built 1
+own_port_registers
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+write_port_references $out/references.tsv
 
 set summary [open $out/summary.tsv.new w]
 slack_summary $summary

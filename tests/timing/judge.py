@@ -65,6 +65,16 @@ def read_boundary(path):
     return slacks
 
 
+def read_references(path):
+    if not os.path.exists(path):
+        raise Missing(f"no {path}")
+    with open(path) as handle:
+        references = dict(line.rstrip("\n").split("\t") for line in handle if line.strip())
+    if not references:
+        raise Missing(f"{path} is empty")
+    return references
+
+
 def show(value):
     return "none" if math.isinf(value) else f"{value:.1f}"
 
@@ -118,6 +128,8 @@ def model(args):
             model_slacks = read_boundary(os.path.join(args.model, session, "boundary.tsv"))
             if set(flat_slacks) != set(model_slacks):
                 raise Missing(f"{session}: the two views name different boundary pins")
+            flat_references = read_references(os.path.join(args.flat, session, "references.tsv"))
+            model_references = read_references(os.path.join(args.model, session, "references.tsv"))
             worst = defaultdict(list)
             compared = 0
             lost = []
@@ -135,6 +147,11 @@ def model(args):
                     compared += 1
                     worst[check].append((model_slack - flat_slack, pin, flat_slack, model_slack))
             print(f"\n{session}: {compared} pin checks compared; {extra} checks exist only in the models")
+            # Port budgets count from a register of the top. Where the views
+            # take different ones, every port pin differs by their offset.
+            for clock in sorted(set(flat_references) | set(model_references)):
+                pins = [references.get(clock, "none") for references in (flat_references, model_references)]
+                verdict.check(pins[0] == pins[1], f"{session} {clock}: port budgets from {pins[0]} (flat), {pins[1]} (model)")
             for check in ("setup", "hold"):
                 rows = sorted(worst[check], key=lambda row: -abs(row[0]))
                 over = [row for row in rows if abs(row[0]) > MODEL_TOLERANCE]

@@ -3,7 +3,7 @@ source tests/timing/common.tcl
 
 set out $::env(OUT)
 file mkdir $out
-file delete -force $out/summary.tsv
+file delete -force $out/summary.tsv $out/references.tsv
 
 read_libraries $::env(CORNER) $::env(LIBERTY) [concat $::env(MACRO_LIBS) $::env(TILE_LIB)]
 read_verilog $::env(TOP_NETLIST)
@@ -14,8 +14,10 @@ if {[llength [tile_instances]] != 16} {
 }
 
 set ::clock_tree_built 1
+own_port_registers
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+write_port_references $out/references.tsv
 
 set summary [open $out/summary.tsv.new w]
 slack_summary $summary

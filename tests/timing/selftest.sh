@@ -43,6 +43,41 @@ expect_failure "flat-timing at a 250 ps period" python3 tests/timing/judge.py fl
 head -c $(( $(stat -c %s "$inputs/taa_array/SS.spef") / 2 )) "$inputs/taa_array/SS.spef" > "$work/cut.spef"
 expect_failure "flat session on a cut SPEF" env TOP_SPEF=$work/cut.spef tests/timing/session.sh flat func SS "$work/cut"
 
+# Flat timing without a reference for the port budgets: clk starts inside
+# tile 0_0, so that it reaches no register of the top
+sed "s#source flow/taa_array/constraints.sdc#source $work/tile_clock.sdc#" flow/taa_array/func.sdc > "$work/tile_clock_func.sdc"
+sed 's#^create_clock -name clk -period $clk_period \[get_ports clk\]$#create_clock -name clk -period $clk_period [far_loads [get_pins u_tile_0_0/clk]]#' \
+  flow/taa_array/constraints.sdc > "$work/tile_clock.sdc"
+grep -q "tile_clock.sdc" "$work/tile_clock_func.sdc" && grep -q "u_tile_0_0/clk" "$work/tile_clock.sdc" \
+  || { echo "selftest: no constraints source or clk clock to change"; exit 2; }
+expect_failure "flat session with clk reaching no register of the top" \
+  env SDC=$work/tile_clock_func.sdc tests/timing/session.sh flat func SS "$work/tile_clock"
+if ! grep -q "reaches no register of the top's own" "$work/tile_clock/sta.log"; then
+  echo "selftest: the flat session with clk inside tile 0_0 failed for another reason"
+  missed=$((missed + 1))
+fi
+
+# Models against models, with the port budgets of clk taken from a flop
+# inside a tile in one of them, as the sign-off helper does on its own in sta
+mkdir -p "$work/apart/func_SS"
+for file in boundary.tsv summary.tsv; do
+  ln -s "$(realpath "$timing/model/func_SS/$file")" "$work/apart/func_SS/$file"
+done
+awk -F '\t' -v OFS='\t' '$1 == "clk" { $2 = "u_tile_2_1/u_accum/accum[6]$_DFF_P_/CLK" } { print }' \
+  "$timing/model/func_SS/references.tsv" > "$work/apart/func_SS/references.tsv"
+session_root "$work/apart" model
+judge_apart() {
+  python3 tests/timing/judge.py model "$timing/model" "$work/apart" > "$work/apart.log"
+  local status=$?
+  cat "$work/apart.log"
+  return $status
+}
+expect_failure "model-vs-flat with port budgets from different registers" judge_apart
+if ! grep -q "^FAIL  func_SS clk: port budgets from" "$work/apart.log"; then
+  echo "selftest: model-vs-flat with different port references failed for another reason"
+  missed=$((missed + 1))
+fi
+
 # Models against flat: the hold check of one pin 40 ps too small, on both
 # data edges
 python3 - "${TIMING_TILE_LIB_SS}" "$work/taa_tile_slow.lib" <<'EOF' || exit 2
