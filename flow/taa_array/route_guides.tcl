@@ -16,12 +16,10 @@
 #
 # Global route sees some nets shorter than the detailed router leaves them:
 # on the build of runs/top-route-4.rst, 61 pins that this repair had left
-# within the 320 ps slew limit reached up to 449 ps at SS, and 25 paths that
-# it had left 5 ps over hold missed by up to 6 ps at FF. These repairs
-# therefore keep a margin of their own (TOP_ROUTE_SLEW_MARGIN, in percent of
-# the limit, and TOP_ROUTE_HOLD_MARGIN, in ps).
+# within the 320 ps slew limit reached up to 449 ps at SS. These repairs
+# therefore keep a slew margin of their own (TOP_ROUTE_SLEW_MARGIN, in
+# percent of the limit).
 set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
 repair_design_helper
@@ -87,6 +85,19 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
+
+# Hold on the functional paths
+#
+# In runs/top-route-4.rst, 25 paths that this repair had left 5 ps over
+# hold missed by up to 6 ps at FF once routed. The functional paths get a
+# wider hold margin here (TOP_ROUTE_HOLD_MARGIN, in ps). The scan paths
+# between neighbouring flops keep the flow's own margin, because a wider
+# one would put a buffer on nearly every one of the 10,600 scan inputs
+# within 20 ps.
+set scan_flops [get_lib_cells */SDFH*]
+set_disable_timing -from CLK -to SI $scan_flops
+repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -verbose
+unset_disable_timing -from CLK -to SI $scan_flops
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion \
