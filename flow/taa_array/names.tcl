@@ -1,4 +1,4 @@
-# taa_array net names apart from instance names
+# taa_array net names apart from instance and port names
 
 # The tree scripts name each buffer's output net after the buffer. An
 # instance and a net share one name space in a Verilog module, so the
@@ -16,4 +16,20 @@ foreach net [$block getNets] {
   }
 }
 puts "names: $renamed nets renamed apart from their instances"
+
+# A port buffer moves its port onto a new net, and the old net keeps the
+# port's name. In the written netlist that net would be the port itself,
+# looped through its own buffer, so it takes a name of its own.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ stem
+    if {[$block findNet port_source_$stem] ne "NULL" || ![$net rename port_source_$stem]} {
+      error "names: cannot rename net [$bterm getName]"
+    }
+    incr moved
+  }
+}
+puts "names: $moved nets renamed apart from the ports they no longer reach"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
