@@ -133,7 +133,10 @@ has no result yet, and the README's open items list it.
      - About 20,000 expected, with the locked ceiling kept, and the planned
        total corrected after the first synthesis.
      - cell count per unit at the first synthesis: 56,870 for the top's own
-       logic, over the locked ceiling, and listed as open
+       logic, over the locked ceiling. With the sign unpackers' shifters and
+       word window mapped to AO22 and OAI22 cells, the top's own logic is
+       42,310 cells and sign-off's size check passes
+       (``runs/top-route-5.rst``)
    * - R11
      - With the top's flops balanced to the tiles, port budgets counted from
        the clock port appear to fail.
@@ -141,10 +144,11 @@ has no result yet, and the README's open items list it.
      - None. Port budgets count from the mean arrival at the port registers,
        and the interface publishes that latency.
      - the top's full sign-off run on the routed top
-       (``runs/top-route-3.rst``): the port registers' mean arrival is
-       478 ps at SS and 342 ps at FF, given in the interface's section Clocks
-       and resets. The port timing still misses on one scan output and one
-       result into the collector, as listed in the pending rows
+       (``runs/top-route-5.rst``): the port registers' mean arrival is
+       460 ps at SS and 326 ps at FF, given in the interface's section Clocks
+       and resets, and they lie within 29.0 ps of it. The port timing still
+       misses on three scan outputs of tile 3_3, as listed in the pending
+       rows
    * - R12
      - ``rst_n`` falls 600 ps into a cycle, and ``act_ready`` gated by the
        reset synchronizer drops with no relation to ``clk``. The vector

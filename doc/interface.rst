@@ -40,7 +40,7 @@ is therefore given from the mean clock arrival at the port registers, not
 from the clock pin, and the integrating design should delay its own launch
 and capture clocks for these ports by about the same amount or budget for
 the difference. The figures below come from the sign-off run on the top's
-second routed build (``runs/top-route-3.rst``) and will move as its timing
+latest routed build (``runs/top-route-5.rst``) and will move as its timing
 is closed.
 
 .. list-table::
@@ -53,14 +53,14 @@ is closed.
      - at FF
    * - ``clk``
      - 1,158 (``act_*``, ``wt_*``, ``res_*``)
-     - 478 ps
-     - 390 ps
-     - 342 ps
+     - 460 ps
+     - 373 ps
+     - 326 ps
    * - ``hclk``
      - 53 (``ahb_*``)
      - 68 ps
      - 51 ps
-     - 42 ps
+     - 41 ps
 
 The input and output windows of each port group are the specification's
 (section Chain hop budget and the port budgets that follow it), counted from

@@ -602,7 +602,12 @@ asks for: the two skid buffers (about 1,030 bits), the two-entry chunk buffer
 (512), the eight write buffers (2,048), the result buffer and its input
 registers (about 2,400) and the four feeders (about 1,540 each, with about
 6,800 cells of logic each). With eight chunk buffer entries the count was
-53,266. The sign-off size check allows 45,000, so the top is still over it,
-and the planned total is corrected to about 48,000 cells for the top and
-660,000 for the block until the storage is reduced further. About 6,300
-inverters follow flops, because the kit's scan flops have only a QN output.
+53,266. About 6,300 inverters follow flops, because the kit's scan flops
+have only a QN output.
+
+The feeders' four sign unpackers took more than two cells per mux bit of
+their two shifters and word window, because ABC rebuilt the muxes as AND
+and OR trees. Synthesis now maps those muxes to AO22 and OAI22 cells before
+ABC runs, and the top's own logic comes to 42,310 cells, under the 45,000
+that the sign-off size check allows. The planned total is corrected to
+about 43,000 cells for the top and 650,000 for the block.

@@ -146,3 +146,12 @@ column.
      - 0
      - 3 (router and sign-off)
      - 47,345 own cells (synthesis)
+   * - ``top-route-5``
+     - top, from synthesis: AO22 sign unpackers, result pins, grid, margins
+     - GDS and full sign-off
+     - -82.5 (scan outputs), -17.6 inside
+     - -236
+     - -8.9
+     - 0
+     - 5 (router and sign-off); DRC deck 0
+     - 42,310 own cells (synthesis), 9,287 um2

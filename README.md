@@ -13,19 +13,17 @@ feeders, the result collector and an AHB-Lite register block on its own
 The block is **not signed off**. The tile is: its full `signoff run` on the
 routed tile ends `SIGNOFF PASS taa_tile: 27 passed` (commit `c87fd6b`), and
 the scan shift simulation passes on all four chains of the routed netlist.
-The top was last built with the route stage of `runs/top-route-4.rst`,
-which repairs at global route with the tile clocks and routes once. Its
-`signoff run` with every check but DRC and the RTL-level ones (bench,
-coverage, mutants, gate-level simulation) ends `SIGNOFF FAIL taa_array (not
-signed off): 11 passed; failed: equiv, rtl, structure, crossings, lvs; open:
-size, routing, parasitics, slack, clocks, electrical`, where the five
-failures are only pending rows that had nothing left to cover: the final
-netlist is proved equal to the RTL, LVS is clean and routing has 3 markers.
-Setup misses by 60.4 ps at SS and hold by 6.0 ps at FF. The last full run,
-on the build before it (`runs/top-route-3.rst`), passed the bench,
-coverage, mutants, gate-level simulation, clock slew, IR drop and power,
-and showed the grid free of DRC markers. Every miss is in
-`signoff/pending`.
+The top was last built from synthesis in `runs/top-route-5.rst`, and its
+full `signoff run` ends `SIGNOFF FAIL taa_array (not signed off): 22
+passed; failed: size, drc; open: routing, parasitics, slack, clocks,
+electrical`, where size and DRC failed only on pending rows that had
+nothing left to cover and have since been removed. The top's own cells
+(42,310) are now under the size limit, DRC finds no judged marker, and
+the final netlist is proved equal to the RTL. Setup misses by 17.6 ps at
+SS inside the top and by 82.5 ps at three scan outputs, hold by 8.9 ps at
+FF on 33 scan inputs, 11 pins are over the slew limit, one leaf clock net
+is over the clock slew limit, and routing has 5 markers at tile edges.
+Every miss is in `signoff/pending`.
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
@@ -35,17 +33,13 @@ test.
 
 Figures come from the runs recorded in `runs/`. The tile's come from its
 full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
-commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's
-timing, routing and RTL comparison come from the build of
-`runs/top-route-4.rst` (RTL of commit `5f7c29b`, tile views of commit
-`c3d7c2e`, the route stage of this README's commit without its last change,
-which keeps repairs off the clock nets and has not been built). The
-bench, coverage, mutants and DRC figures come from the full sign-off run
-on the build before it (`runs/top-route-3.rst`, flow of commit `c5b0b95`),
-whose figures are recorded in `runs/signoff.csv`. Timing is with propagated
-clocks on extracted wires, 5% OCV and the specification's uncertainty. CI
-passed on commit `2d6d3cc` (`ci: 10 passed, 0 failed`, 39 minutes, from a
-fresh clone with an empty HOME).
+commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
+from the build of `runs/top-route-5.rst` (RTL of commit `5f7c29b`, flow of
+commit `949ed33`) and its full sign-off run, whose figures are recorded in
+`runs/signoff.csv`. Timing is with propagated clocks on extracted wires, 5%
+OCV and the specification's uncertainty. CI passed on commit `949ed33` (`ci: 10 passed,
+0 failed`, 46 minutes, from a fresh clone with an empty HOME); the commits
+after it change only documents, records and the pending list.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -53,22 +47,23 @@ fresh clone with an empty HOME).
 | Modelled throughput, five weight sets | at least 0.455 (sizing rule) | 0.4838 lowest at 13 lanes | `python3 model/taa_model.py table` |
 | Lanes per row | 8 to 16, planned 12 | 13, by the sizing rule | runs/lanes-sizing.rst |
 | Tile cells | planned 29,000, sign-off allows 58,000 | 37,680 synthesized, 44,694 routed | tile sign-off run |
-| Top's own cells | planned 30,000, sign-off allows 45,000 | 47,345 (buffers and ties aside) | top sign-off run, listed as open |
+| Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
-| Compute clock, top, SS | 1.0 GHz | setup -60.4 ps on 22 clock gate enables of the collector; outputs +4.3 ps | top sign-off run, listed as open |
-| Hold, top, FF | 0 ps | -6.0 ps on 25 paths inside the activation distributor; on the first routed build, flat through the tiles, every tile-to-tile hop at least +70.2 ps | top sign-off run, `make flat-timing` (first build), listed as open |
+| Compute clock, top, SS | 1.0 GHz | setup -17.6 ps on 18 endpoints of the weight port's write buffers; outputs -82.5 ps on three scan outputs | top sign-off run, listed as open |
+| Hold, top, FF | 0 ps | -8.9 ps on 33 scan inputs, functional paths pass; on the first routed build, flat through the tiles, every tile-to-tile hop at least +70.2 ps | top sign-off run, `make flat-timing`, listed as open |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8%, top 13.4% (routed) | `make cell-mix` |
+| SLVT share | at most 25% per level | tile 21.8% (routed), top 7.5% (placed) | `make cell-mix`, `make top-check` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | first routed build: latest 557.8 ps at SS over all 124,342 registers, skew 149.6 ps (fails); last build, flow's report: the top's own flops from 436.2 to 555.4 ps at SS | `make clock-tree` (flat, not rerun), flow's final report |
-| Clock slew at the top's flops | at most 60 ps | 49.3 ps worst at TT | top sign-off run |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.83% | sign-off runs |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | top's own flops at 459.6 ps mean at SS with 95.5 ps of skew (sign-off); over all registers through the tiles, on the first routed build, latest 557.8 ps and skew 149.6 ps (fails) | top sign-off run, `make clock-tree` |
+| Clock slew at the top's flops | at most 60 ps | 163.4 ps at TT on the 7 flops of one leaf net (fails); port skew 29.0 ps against 50 ps | top sign-off run, listed as open |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.44% | sign-off runs |
+| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | -6.7 to +6.0 ps on 468 hop pins of two abutted tiles; on the previous routed top, func mode, 57 pin checks (SS) and 48 (FF) over once the abutted nets are joined, see the open list | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,426 flops through all 16 tiles pass, both on the routed netlists of the previous build (not rerun on this one) | `make scan-flush` |
+| Models against flat timing | within 15 ps | -6.7 to +6.0 ps on 468 hop pins of two abutted tiles; on an earlier routed top, 57 (SS) and 48 (FF) pin checks over in func, and 9 and 0 with the shared port reference, see the open list | `make model-vs-flat`, R4 |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,429 flops through all 16 tiles pass on the final netlist of `runs/top-route-5.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -93,14 +88,18 @@ Closed in this state of the repository:
   carry the top's derates in their checks and an earliest clock-to-output
   arc (`flow/taa_tile/model_arcs.tcl`, review finding R4).
 - The top's full sign-off runs on the routed top (`runs/top-route-2.rst`,
-  `runs/top-route-3.rst`), with its figures recorded in `runs/signoff.csv`.
-- The top's grid without DRC markers, the tile clock drops routed clean,
-  clock slew within 60 ps, and the scan inputs' false setup paths outside
-  shift with their proof on the layout (`make scan-inputs`, which passes on
-  the final databases of `runs/top-route-4.rst` for all 24 scan inputs).
-- The top's final netlist proved equal to the RTL and to its synthesized
-  netlist, its structure, crossings and LVS passing, and its routing down
-  to 3 markers (`runs/top-route-4.rst`).
+  `runs/top-route-3.rst`, `runs/top-route-5.rst`), the last with its
+  figures recorded in `runs/signoff.csv`.
+- The top's size: 42,310 of its own cells against 45,000, with the sign
+  unpackers mapped to AO22 and OAI22 cells in synthesis
+  (`flow/taa_array/synth_names.tcl`).
+- On the top's last build: DRC without a judged marker on the deck's 456
+  sampled windows, the GDS holding every wire of the database, the final
+  netlist proved equal to the RTL and to the synthesized netlist, structure,
+  crossings, LVS, IR drop (1.44%), power, port skew, bench, coverage,
+  mutants and gate-level simulation passing (`runs/top-route-5.rst`).
+- The tile clock drops routed clean, and the scan inputs' false setup paths
+  outside shift with their proof on the layout (`make scan-inputs`).
 - The project's own checks: the four-state check (`make xcheck`), the
   floorplan and scan checks of both levels (`make tile-check`,
   `make top-check`), the model tests (`make model-test`), the scan shift
@@ -110,46 +109,42 @@ Closed in this state of the repository:
 
 Open, with the items that `signoff/pending` lists:
 
-- **Repair and routing.** The route stage now repairs at global route with
-  the tile clocks (`runs/top-route-4.rst`) and the top is routed once. An
-  ECO stage after routing was tried first (`runs/top-route-3.rst`): it
-  fixed hold, but its second detailed route of the whole top left about
-  50,000 DRC markers that the router did not count, because the detailed
-  router does not route only the changed nets of a routed block. Its cause
-  has not been found, and the stage was removed. The last fixes after
-  routing therefore still wait for an ECO route that works.
-- **Top timing.** Setup misses by 60.4 ps at SS on 22 clock gate enables of
-  the collector's output gate (from `res_ready`), hold by 6.0 ps at FF on
-  25 paths inside the activation distributor, and 61 pins are over the slew
-  limit at SS, all on nets that global route saw shorter than they were
-  routed. Port skew is 50.5 ps at SS against 50 ps on 9 registers. In this
-  build setup repair put a buffer on the clock net of tile 2_3; the flow
-  now keeps the repairs off the clock nets, and has not been rebuilt.
-- **Routing and DRC.** Two M6 spacings at the west edge of tile 3_0 and one
-  M2 spacing at the east edge of tile 2_3 remain. DRC was not run on the
-  last build; the build before it had 63 V7.M7.EN.1 markers in the SRAM
-  grid's M7 to M8 stacks.
-- **Top size.** 47,345 logic cells against 45,000. Trials on synthesis
-  alone reach 44,483 with the sign unpackers' shifters mapped to AO22
-  cells; none has been placed or compared with the RTL.
+- **Top timing** (`runs/top-route-5.rst`). Setup misses by 17.6 ps at SS
+  on 18 endpoints, nearly all from the weight port's skid read pointer into
+  the eight write buffers, and by 82.5 ps on three scan outputs of tile 3_3,
+  430 um from their ports on the south edge. Hold misses by 8.9 ps at FF on
+  33 scan inputs, which the flow repairs with only 5 ps of margin; the
+  functional paths, repaired to 15 ps, pass. 11 pins are over the slew
+  limit at SS, worst 332 ps. Global route saw all but one scan output
+  within the repair's margins.
+- **Clock slew.** One leaf net in the activation distributor was routed
+  around the crowded strip, and its 7 flops see 163.4 ps of clock slew at
+  TT against 60 ps.
+- **Repair after routing.** An ECO stage that repairs the routed top needs
+  a detailed route of the changed nets alone. The one tried in
+  `runs/top-route-3.rst` routed the whole top again and left about 50,000
+  DRC markers that the router did not count; its cause has not been found.
+- **Routing.** Four M6 shorts with the tiles' obstruction and one M2
+  spacing remain, all at tile edges (tiles 3_0, 1_3 and 2_3).
 - **Parasitics of abutted nets.** Sign-off's parasitics check names the
   5,640 chain hop nets between abutted tiles, which have no wire. This row
-  starts with `tool:`; it was run again on the last two builds and fails the same
-  way. Sign-off's routing and LVS checks find the nets connected, and
-  `make tile-check` holds every east pin at its west twin.
-- **Own timing checks.** `make own-timing` has not been run on the last two builds.
-  On the previous one, flat timing with the abutted hop nets joined
-  (commit `91d00d6`) holds every tile-to-tile hop by at least 70.2 ps at FF,
-  and the models miss the 15 ps limit on 57 pin checks at SS and 48 at FF,
-  func mode. The remaining pins are the scan ports, whose input and output
-  delays count from a different reference register in the flat and the
-  model runs, and nine tile inputs whose slew (up to 490 ps on `west_rst`)
-  lies beyond the model's tables. Review finding R4 stays open.
-- **Block clock skew.** The top's own flops see the clock from 436.2 to
-  555.4 ps at SS in the flow's report; on the previous build the skew over
-  all registers was 149.6 ps against 100 ps.
-- The top floorplan check's SRAM rule fails for two SRAMs, whose pin logic is
-  centred on the far side of the pin edge (listed as `top_check_srams`).
+  starts with `tool:`; it was run again on the last three builds and fails
+  the same way. Sign-off's routing and LVS checks find the nets connected,
+  and `make tile-check` holds every east pin at its west twin.
+- **Own timing checks.** `make own-timing` runs on this build as this README is written. The
+  flat and model sessions now take the port budgets' reference from the
+  top's own registers in both views, as sign-off does, and `model-vs-flat`
+  fails when the two differ. On the previous build's inputs, pins beyond
+  15 ps went from 57 to 9 at func SS and from 48 to 0 at func FF; the nine
+  left are tile inputs whose slew ran past the old models' tables, which
+  now reach 640 ps. Review finding R4 stays open until the run on this
+  build is in.
+- **Block clock skew.** On the first routed build the skew over all registers,
+  the tiles' included, was 149.6 ps against 100 ps. Sign-off gives 95.5 ps
+  over the top's own flops on this build.
+- The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
+  pin logic is centred on the far side of the pin edge (listed as
+  `top_check_srams`).
 - After the tile's ECO, 111 endpoints in func and 71 in shift sit between 3
   and 6 ps of hold at the fast corner, below the 6 ps margin that the flow
   repairs to.
