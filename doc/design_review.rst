@@ -72,10 +72,15 @@ has no result yet, and the README's open items list it.
        -6.7 to +6.0 ps at SS and FF in both modes. On the first routed top,
        745 pin checks at SS and 434 at FF were more than 15 ps apart. The
        flat run had left the 5,640 nets between abutted tiles without their
-       wire; with them joined, 57 at SS and 48 at FF remain in func mode:
-       the scan ports, whose delays count from a different reference
-       register in the two runs, and nine inputs whose slew lies beyond the
-       model's tables. The finding stays open
+       wire; with them joined, 57 at SS and 48 at FF remained in func mode:
+       the scan ports, whose delays counted from a different reference
+       register in the two runs, and nine inputs whose slew lay beyond the
+       model's tables. Both runs now take the reference from the top's own
+       registers, and the models' slew axis reaches 640 ps. On the routed
+       top of ``runs/top-route-5.rst``, of 26,136 pin checks a session, all
+       lie within 15 ps at SS and all but one at FF, in both modes: the
+       setup of ``u_tile_3_3/east_rst``, 17.3 ps optimistic in the model.
+       The finding stays open on that pin
    * - R5
      - A column chunk's cost holds for its eight token chunks, so dense chunks
        come in runs that a three-chunk window cannot hide. At 12 lanes the
@@ -120,12 +125,11 @@ has no result yet, and the README's open items list it.
      - 75 ps in the hop budget, and the slot multiplexer in front of the port
        register.
      - flat hold at the fast corner on every hop (``make flat-timing``, on
-       the first routed top, with the abutted nets joined): every hop
-       between two tiles holds by at least 70.2 ps. The hops into the
-       collector missed there; on the second build sign-off's hold at FF is
-       -3.4 ps on one of them (``runs/top-route-3.rst``), and flat timing
-       has not been rerun on it. The tile's port registers lie -7.2 to
-       +10.6 ps from their mean (``make clock-tree``)
+       the routed top of ``runs/top-route-5.rst``, with the abutted nets
+       joined): every hop between two tiles holds by at least 71.9 ps, the
+       feeder hops by 37.8 ps and the hops into the collector by 16.3 ps.
+       The tile's port registers lie -7.2 to +10.6 ps from their mean
+       (``make clock-tree``)
    * - R10
      - The top's named flops, write buffers and read selection need 18,000 to
        22,000 cells against 15,000.

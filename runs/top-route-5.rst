@@ -136,6 +136,33 @@ by +11.0 ps at SS (+64.8 ps before). The scan shift simulation
 (``make scan-flush-top``) passes on all 24 chains of the final netlist,
 124,429 flops through the 16 tiles.
 
+Own checks
+----------
+
+``make own-timing`` on this build, after the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing through the tiles
+     - setup -85.2 ps at SS and hold -8.9 ps at FF, the paths that sign-off
+       names; every tile-to-tile hop holds by at least 71.9 ps at FF, the
+       feeder hops by 37.8 ps and the collector hops by 16.3 ps
+   * - Models against flat timing
+     - 26,136 pin checks a session, one port reference in both views; SS
+       within -11.3 to +9.1 ps, FF one pin over (``u_tile_3_3/east_rst``
+       setup, +17.3 ps), the same in shift
+   * - Clock tree
+     - 124,345 registers, latest 527.3 ps at SS, skew 121.7 ps against
+       100 ps (149.6 ps on the first routed build); tile insertion 233.7 ps
+   * - Cell mix
+     - SLVT 10.5% of the top's 59,047 routed logic cells
+   * - Scan inputs
+     - every scan input reaches SI pins alone, whose SE is ``scan_en``
+       through buffers
+
 What is left and why
 --------------------
 

@@ -51,18 +51,18 @@ after it change only documents, records and the pending list.
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
 | Compute clock, top, SS | 1.0 GHz | setup -17.6 ps on 18 endpoints of the weight port's write buffers; outputs -82.5 ps on three scan outputs | top sign-off run, listed as open |
-| Hold, top, FF | 0 ps | -8.9 ps on 33 scan inputs, functional paths pass; on the first routed build, flat through the tiles, every tile-to-tile hop at least +70.2 ps | top sign-off run, `make flat-timing`, listed as open |
+| Hold, top, FF | 0 ps | -8.9 ps on 33 scan inputs, functional paths pass; flat through the tiles, every tile-to-tile hop at least +71.9 ps, feeder hops +37.8 ps and collector hops +16.3 ps | top sign-off run, `make flat-timing`, listed as open |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8% (routed), top 7.5% (placed) | `make cell-mix`, `make top-check` |
+| SLVT share | at most 25% per level | tile 21.8%, top 10.5% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | top's own flops at 459.6 ps mean at SS with 95.5 ps of skew (sign-off); over all registers through the tiles, on the first routed build, latest 557.8 ps and skew 149.6 ps (fails) | top sign-off run, `make clock-tree` |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 527.3 ps at SS over all 124,345 registers through the tiles, skew 121.7 ps (fails); the top's own flops at 459.6 ps mean with 95.5 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
 | Clock slew at the top's flops | at most 60 ps | 163.4 ps at TT on the 7 flops of one leaf net (fails); port skew 29.0 ps against 50 ps | top sign-off run, listed as open |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.44% | sign-off runs |
 | Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | -6.7 to +6.0 ps on 468 hop pins of two abutted tiles; on an earlier routed top, 57 (SS) and 48 (FF) pin checks over in func, and 9 and 0 with the shared port reference, see the open list | `make model-vs-flat`, R4 |
+| Models against flat timing | within 15 ps | on the routed top, 26,136 pin checks a session: all within 15 ps at SS (-11.3 to +9.1 ps) and all but one at FF (`u_tile_3_3/east_rst` setup, +17.3 ps), in both modes | `make model-vs-flat`, R4 |
 | Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,429 flops through all 16 tiles pass on the final netlist of `runs/top-route-5.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
@@ -105,7 +105,9 @@ Closed in this state of the repository:
   `make top-check`), the model tests (`make model-test`), the scan shift
   simulation through every chain (`make scan-flush`, whose self-test shows
   it failing on a cut, swapped or inverted chain) and the timing scripts
-  (`make own-timing`, whose self-test fails on each bad input).
+  (`make own-timing`, whose self-test failed on each bad input when it
+  was last run in full; its two newest cases, for the port reference,
+  were run on their own).
 
 Open, with the items that `signoff/pending` lists:
 
@@ -131,17 +133,18 @@ Open, with the items that `signoff/pending` lists:
   starts with `tool:`; it was run again on the last three builds and fails
   the same way. Sign-off's routing and LVS checks find the nets connected,
   and `make tile-check` holds every east pin at its west twin.
-- **Own timing checks.** `make own-timing` runs on this build as this README is written. The
-  flat and model sessions now take the port budgets' reference from the
-  top's own registers in both views, as sign-off does, and `model-vs-flat`
-  fails when the two differ. On the previous build's inputs, pins beyond
-  15 ps went from 57 to 9 at func SS and from 48 to 0 at func FF; the nine
-  left are tile inputs whose slew ran past the old models' tables, which
-  now reach 640 ps. Review finding R4 stays open until the run on this
-  build is in.
-- **Block clock skew.** On the first routed build the skew over all registers,
-  the tiles' included, was 149.6 ps against 100 ps. Sign-off gives 95.5 ps
-  over the top's own flops on this build.
+- **Own timing checks** (`make own-timing` on the build of
+  `runs/top-route-5.rst`). Flat timing through the tiles gives the same
+  misses as sign-off (setup -85.2 ps at SS, hold -8.9 ps at FF) and holds
+  every hop. The flat and model sessions now count the port budgets from
+  the same register of the top's own, as sign-off does, and the tile models'
+  slew axis reaches 640 ps. Of 26,136 pin checks a session, one remains
+  beyond 15 ps, at FF in both modes: the setup of `u_tile_3_3/east_rst`,
+  where the model is 17.3 ps optimistic on a path with 629 ps of slack.
+  Review finding R4 stays open on that pin.
+- **Block clock skew.** Over all 124,345 registers, the tiles' included, the
+  clock arrives by 527.3 ps at SS with 121.7 ps of skew against 100 ps
+  (`make clock-tree`); sign-off gives 95.5 ps over the top's own flops.
 - The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
   pin logic is centred on the far side of the pin edge (listed as
   `top_check_srams`).
