@@ -117,8 +117,8 @@ Open, with the items that `signoff/pending` lists:
   430 um from their ports on the south edge. Hold misses by 8.9 ps at FF on
   33 scan inputs, which the flow repairs with only 5 ps of margin; the
   functional paths, repaired to 15 ps, pass. 11 pins are over the slew
-  limit at SS, worst 332 ps. Global route saw all but one scan output
-  within the repair's margins.
+  limit at SS, worst 332 ps. At global route only `scan_out[14]` missed
+  (-32.2 ps).
 - **Clock slew.** One leaf net in the activation distributor was routed
   around the crowded strip, and its 7 flops see 163.4 ps of clock slew at
   TT against 60 ps.
