@@ -105,9 +105,8 @@ Closed in this state of the repository:
   `make top-check`), the model tests (`make model-test`), the scan shift
   simulation through every chain (`make scan-flush`, whose self-test shows
   it failing on a cut, swapped or inverted chain) and the timing scripts
-  (`make own-timing`, whose self-test failed on each bad input when it
-  was last run in full; its two newest cases, for the port reference,
-  were run on their own).
+  (`make own-timing`, whose self-test, `make timing-selftest`, fails on
+  each of its ten bad inputs on the last build).
 
 Open, with the items that `signoff/pending` lists:
 
