@@ -6,7 +6,7 @@ taa_array_synth     := rtl/taa_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/top/
                        $(addprefix build/flow/taa_tile/results/asap7/taa_tile/base/taa_tile,.lef _slow.lib _fast.lib)
 taa_array_floorplan := flow/taa_array/floorplan.tcl flow/taa_array/layout.tcl flow/taa_array/pins.tcl \
                        flow/taa_array/macros.tcl flow/taa_array/pdn.tcl flow/taa_array/setup.tcl flow/common/scan.tcl
-taa_array_place     := flow/taa_array/scan.tcl
+taa_array_place     := flow/taa_array/scan.tcl flow/taa_array/place_repair.tcl
 taa_array_cts       := flow/taa_array/clock_buffers.tcl flow/taa_array/clock_trunk.tcl flow/taa_array/clock.tcl
 taa_array_route     := flow/taa_array/route_open.tcl flow/taa_array/route_guides.tcl flow/taa_array/port_buffers.tcl
 taa_array_finish    := flow/taa_array/final.tcl flow/taa_array/abstract.tcl flow/taa_array/names.tcl

@@ -62,6 +62,8 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
+export POST_RESIZE_TCL       = $(TOP_DIR)/place_repair.tcl
+export TOP_PLACE_SETUP_MARGIN = 10
 
 # Clock tree
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
