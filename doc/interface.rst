@@ -150,7 +150,10 @@ Test ports
      - out
      - chain outputs, numbered as ``scan_in``
 
-``scan_en`` and ``test_mode`` must be 0 in functional use.
+``scan_en`` and ``test_mode`` must be 0 in functional use. ``scan_out`` is
+defined only while ``scan_en`` is 1, in the shift mode: in functional use it
+carries the state of the last flop of each chain and must not be sampled.
+Its setup is therefore not timed in functional mode; its hold is.
 
 Matrix, passes and column chunks
 --------------------------------

@@ -188,5 +188,25 @@ expect_failure "scan-inputs with an inverter on scan_en" scan_inputs "$work/scan
 # Scan inputs that can't run: no tile database
 expect_failure "scan-inputs without the tile database" scan_inputs "${TIMING_FINAL_TOP}" "$work/missing.odb"
 
+# Scan outputs: an inverter between the last buffer and scan_out[14]
+scan_outputs() {
+  TOP_DB=$1 TILE_DB=$2 openroad -no_init -no_splash -exit tests/timing/scan_outputs.tcl
+}
+DB=${TIMING_FINAL_TOP} OUT=$work/scan_out_inverted.odb openroad -no_init -no_splash -exit <(cat <<'EOF'
+read_db $::env(DB)
+set block [ord::get_db_block]
+set port [$block findBTerm {scan_out[14]}]
+set net [$port getNet]
+set inverted [odb::dbNet_create $block scan_out_inverted]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] scan_out_inverter]
+$port disconnect
+$port connect $inverted
+[$inverter findITerm A] connect $net
+[$inverter findITerm Y] connect $inverted
+write_db $::env(OUT)
+EOF
+) > "$work/scan_out_inverted.log" 2>&1 || { tail -3 "$work/scan_out_inverted.log"; exit 2; }
+expect_failure "scan-outputs with an inverter before scan_out[14]" scan_outputs "$work/scan_out_inverted.odb" "${TIMING_FINAL_TILE}"
+
 echo "selftest: $missed checks passed on a bad input"
 exit $(( missed > 0 ))

@@ -1,5 +1,5 @@
 # Own timing checks: flat timing, tile models against flat, clock tree, cell
-# mix, scan inputs
+# mix, scan inputs and outputs
 #
 # Each check runs on sign-off's netlists and parasitics once a sign-off run
 # has written them, and before that on the databases named below, with the
@@ -30,10 +30,10 @@ timing_session   = TIMING=$(TIMING) TIMING_THREADS=$(TIMING_THREADS) tests/timin
 timing_mode      = $(firstword $(subst _, ,$(1)))
 timing_corner    = $(lastword $(subst _, ,$(1)))
 
-.PHONY: own-timing flat-timing model-vs-flat clock-tree cell-mix scan-inputs timing-inputs timing-selftest
+.PHONY: own-timing flat-timing model-vs-flat clock-tree cell-mix scan-inputs scan-outputs timing-inputs timing-selftest
 
 own-timing:
-	@$(MAKE) --no-print-directory -k flat-timing model-vs-flat clock-tree cell-mix scan-inputs
+	@$(MAKE) --no-print-directory -k flat-timing model-vs-flat clock-tree cell-mix scan-inputs scan-outputs
 
 # Inputs
 $(TIMING)/liberty/stamp: tests/timing/prepare.py
@@ -91,6 +91,14 @@ scan-inputs:
 	TOP_DB=$(TIMING_FINAL_TOP) TILE_DB=$(TIMING_FINAL_TILE) openroad -no_init -no_splash -threads $(TIMING_THREADS) \
 		-exit tests/timing/scan_inputs.tcl > $(TIMING)/scan/scan_inputs.log 2>&1; \
 		status=$$?; cat $(TIMING)/scan/scan_inputs.log; exit $$status
+
+# Scan outputs are scan flops' QN through buffers alone, the reason for
+# their false setup paths outside shift
+scan-outputs:
+	@mkdir -p $(TIMING)/scan
+	TOP_DB=$(TIMING_FINAL_TOP) TILE_DB=$(TIMING_FINAL_TILE) openroad -no_init -no_splash -threads $(TIMING_THREADS) \
+		-exit tests/timing/scan_outputs.tcl > $(TIMING)/scan/scan_outputs.log 2>&1; \
+		status=$$?; cat $(TIMING)/scan/scan_outputs.log; exit $$status
 
 # Each check shown failing on a bad input made from the real one
 timing-selftest: $(foreach session,$(TIMING_SESSIONS),$(TIMING)/flat/$(session)/summary.tsv $(TIMING)/model/$(session)/summary.tsv) \
