@@ -56,7 +56,7 @@ include tests/timing/timing.mk
 # Continuous integration, cheapest checks first. Each step prints its time,
 # and the first failure stops the run.
 CI_STEPS := model-test xcheck tile-bench top-bench tile-place tile-check tile-early \
-            top-place top-early top-check
+            top-place top-early top-check top-placed-timing top-placed-timing-selftest
 
 ci:
 	@passed=0; \

@@ -61,6 +61,22 @@ $(TOP_RESULTS)/taa_array.lef: $(TOP_RESULTS)/6_final.odb flow/taa_array/abstract
 	$(call orfs,taa_array) run RUN_SCRIPT=$(CURDIR)/flow/taa_array/abstract.tcl RUN_LOG_NAME_STEM=abstract >/dev/null
 	test -s $@
 
+# Placed timing of the top's own paths at SS, ideal clocks, against the
+# bar of -50 ps. The self-test runs it on the global placement before the
+# resizer's repairs, which must fail.
+TOP_PLACED_BAR ?= -50
+placed_timing = $(call orfs,taa_array) run RUN_SCRIPT=$(CURDIR)/flow/taa_array/placed_timing.tcl \
+	RUN_LOG_NAME_STEM=placed_timing TOP_PLACED_BAR=$(TOP_PLACED_BAR)
+
+.PHONY: top-placed-timing top-placed-timing-selftest
+top-placed-timing:
+	$(placed_timing) TOP_PLACED_DB=3_place.odb TOP_PLACED_SDC=3_place.sdc
+
+top-placed-timing-selftest:
+	@if $(placed_timing) TOP_PLACED_DB=3_3_place_gp.odb TOP_PLACED_SDC=2_floorplan.sdc; then \
+		echo "selftest: placed-timing passed on the unrepaired global placement"; exit 1; \
+	else echo "selftest: placed-timing failed on the unrepaired global placement, as it must"; fi
+
 top-check:
 	CHECK_DB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -threads $(NUM_CORES) \
 		-exit flow/taa_array/check_floorplan.tcl
