@@ -90,15 +90,6 @@ export VIA_IN_PIN_MIN_LAYER          = M6
 export VIA_IN_PIN_MAX_LAYER          = M7
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
-# Repairs on the extracted routed top, in the detailed router's session
-# (eco.tcl): slew margin in percent of the limit, setup and hold margins in
-# ps, and the clock slew at SS above which a clock net is routed again, in
-# ps.
-export POST_DETAIL_ROUTE_TCL         = $(TOP_DIR)/eco.tcl
-export TOP_ECO_SLEW_MARGIN           = 10
-export TOP_ECO_SETUP_MARGIN          = 5
-export TOP_ECO_HOLD_MARGIN           = 4
-export TOP_ECO_CLOCK_SLEW            = 50
 
 # Finishing
 export ADDITIONAL_GDS        = $(TILE_VIEWS)/6_final.gds

@@ -1,20 +1,28 @@
 # taa_array repairs on the routed top, in the detailed router's session
 #
-# Global route repairs on estimated wires. Once routed, a few dozen
-# endpoints miss: on the build of runs/top-route-5.rst, setup at SS on the
-# weight port's skid read pointer into the write buffers (-17.6 ps), hold
-# at FF on scan inputs (-8.9 ps), eleven pins over the slew limit at SS,
-# one clock leaf net detoured, and five routing markers at tile edges.
-# After the first detailed route (POST_DETAIL_ROUTE_TCL) this script
+# NOT PART OF THE FLOW. This stage was tried as POST_DETAIL_ROUTE_TCL of the
+# route stage on the build of runs/top-route-6.rst and failed there; the
+# flow runs without it, and the record gives the figures.
+#
+# Global route repairs on estimated wires. Once routed, a few dozen to a
+# few hundred endpoints miss. After the first detailed route this script
 # extracts the routed top, repairs on the extracted wires, and routes again
 # only the nets whose pins changed or moved, that carry a marker, and clock
 # nets with slow edges.
 #
-# It runs in the detailed router's own session because a router started
-# afresh on a routed database reads every net's guides and routes all of
-# them again over their wires: on a trial from the saved database it stood
-# at 704,000 violations a tenth of the way into its first pass, with or
-# without the kept nets' guides.
+# What failed:
+# - A router started afresh on the saved routed database read every net's
+#   guides and routed all of them again over their wires: it stood at
+#   704,000 violations a tenth of the way into its first pass, with or
+#   without the kept nets' guides.
+# - Inside the route stage's own session the repairs worked (666 hold
+#   buffers, 8 slew buffers, 13 cells resized for setup), but the second
+#   detailed route assigned tracks to every net again, ended its first pass
+#   at 190,119 violations, and stopped on broken connections
+#   (DRT-0206) in the 312 clock nets that the extraction below renames.
+#   Renaming them back once the parasitics are read is the next thing to
+#   try; routing the changed nets with every other net held as a special
+#   net is the other.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
