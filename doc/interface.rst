@@ -40,7 +40,7 @@ is therefore given from the mean clock arrival at the port registers, not
 from the clock pin, and the integrating design should delay its own launch
 and capture clocks for these ports by about the same amount or budget for
 the difference. The figures below come from the sign-off run on the top's
-latest routed build (``runs/top-route-5.rst``) and will move as its timing
+latest routed build (``runs/top-route-6.rst``) and will move as its timing
 is closed.
 
 .. list-table::
@@ -53,12 +53,12 @@ is closed.
      - at FF
    * - ``clk``
      - 1,158 (``act_*``, ``wt_*``, ``res_*``)
-     - 460 ps
-     - 373 ps
-     - 326 ps
+     - 477 ps
+     - 388 ps
+     - 339 ps
    * - ``hclk``
      - 53 (``ahb_*``)
-     - 68 ps
+     - 67 ps
      - 51 ps
      - 41 ps
 

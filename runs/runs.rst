@@ -155,3 +155,13 @@ column.
      - 0
      - 5 (router and sign-off); DRC deck 0
      - 42,310 own cells (synthesis), 9,287 um2
+   * - ``top-route-6``
+     - top, from placement: setup repair on the placement; repair after
+       routing tried and taken out
+     - GDS and full sign-off
+     - -16.9 (-14.7 placed, own paths, ideal clocks)
+     - -177
+     - -17.2
+     - 0
+     - 6 (router and sign-off); DRC deck 0
+     - 42,310 own cells (synthesis), 9,195 um2
