@@ -78,9 +78,12 @@ has no result yet, and the README's open items list it.
        model's tables. Both runs now take the reference from the top's own
        registers, and the models' slew axis reaches 640 ps. On the routed
        top of ``runs/top-route-5.rst``, of 26,136 pin checks a session, all
-       lie within 15 ps at SS and all but one at FF, in both modes: the
+       lay within 15 ps at SS and all but one at FF, in both modes: the
        setup of ``u_tile_3_3/east_rst``, 17.3 ps optimistic in the model.
-       The finding stays open on that pin
+       On the routed top of ``runs/top-route-6.rst``, all 26,120 pin checks
+       of each session lie within 15 ps, at SS (-9.2 to +7.6 ps) and at FF
+       (-12.3 to +14.2 ps), in both modes (``make model-vs-flat``). The
+       largest, +14.2 ps at FF, is 0.8 ps inside the limit
    * - R5
      - A column chunk's cost holds for its eight token chunks, so dense chunks
        come in runs that a three-chunk window cannot hide. At 12 lanes the

@@ -198,3 +198,25 @@ The scan shift simulation (``make scan-flush-top``) passes on all 24 chains
 of the final netlist, 124,429 flops through the 16 tiles. ``make
 top-check`` passes but for the SRAM rule on bitmap SRAMs 1 to 3, as before.
 ``make scan-outputs`` passes on all 24 scan outputs.
+
+Own checks
+----------
+
+``make own-timing TIMING_THREADS=4`` on this build, after sign-off, on its
+netlists and parasitics:
+
+- flat timing through the tiles gives sign-off's figures: setup -16.9 ps
+  at SS, hold -17.2 ps at FF (func and shift). Every tile-to-tile hop holds
+  by at least 71.8 ps at FF, the feeder hops by 52.0 ps, and the hops into
+  the collector by 4.6 ps (tile 3_3) to 19.9 ps;
+- the tile models against flat timing: 26,120 pin checks a session, all
+  within 15 ps (SS -9.2 to +7.6 ps, FF -12.3 to +14.2 ps, both modes), so
+  review finding R4 passes on this build;
+- the clock tree: all 124,345 registers reached by 514.5 ps at SS, skew
+  109.5 ps against 100 ps (fails; 121.7 ps on ``top-route-5``);
+- the cell mix: 10.8% SLVT at the top, 21.8% in the tile;
+- the scan inputs' and the scan outputs' proofs pass.
+
+``make timing-selftest`` was not run again in full on this build. Its new
+case, an inverter before ``scan_out[14]``, was run on its own on the final
+database of ``top-route-5`` and the proof failed as it must.
