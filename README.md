@@ -13,17 +13,17 @@ feeders, the result collector and an AHB-Lite register block on its own
 The block is **not signed off**. The tile is: its full `signoff run` on the
 routed tile ends `SIGNOFF PASS taa_tile: 27 passed` (commit `c87fd6b`), and
 the scan shift simulation passes on all four chains of the routed netlist.
-The top was last built from synthesis in `runs/top-route-5.rst`, and its
-full `signoff run` ends `SIGNOFF FAIL taa_array (not signed off): 22
-passed; failed: size, drc; open: routing, parasitics, slack, clocks,
-electrical`, where size and DRC failed only on pending rows that had
-nothing left to cover and have since been removed. The top's own cells
-(42,310) are now under the size limit, DRC finds no judged marker, and
-the final netlist is proved equal to the RTL. Setup misses by 17.6 ps at
-SS inside the top and by 82.5 ps at three scan outputs, hold by 8.9 ps at
-FF on 33 scan inputs, 11 pins are over the slew limit, one leaf clock net
-is over the clock slew limit, and routing has 5 markers at tile edges.
-Every miss is in `signoff/pending`.
+The top was last built from placement in `runs/top-route-6.rst`, and its
+full `signoff run` ends `SIGNOFF OPEN taa_array (not signed off): 25
+passed; open: routing, slack, clocks, electrical`. The top's own cells
+(42,310) are under the size limit, DRC finds no judged marker, LVS and
+parasitics pass, and the final netlist is proved equal to the RTL. Setup
+misses by 16.9 ps at SS on 25 endpoints inside the top, hold by 17.2 ps at
+FF on 93 endpoints (59 from input ports into the skid buffers, 34 scan
+inputs), 6 pins are over the slew limit, 3 flops of one leaf clock net are
+over the clock slew limit, and routing has 6 markers at tile edges. Every
+miss is in `signoff/pending`. The top's placed timing is within the bar
+(`make top-placed-timing`: -14.7 ps against -50 ps).
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
@@ -34,12 +34,14 @@ test.
 Figures come from the runs recorded in `runs/`. The tile's come from its
 full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
 commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
-from the build of `runs/top-route-5.rst` (RTL of commit `5f7c29b`, flow of
-commit `949ed33`) and its full sign-off run, whose figures are recorded in
+from the build of `runs/top-route-6.rst` (RTL of commit `5f7c29b`, flow of
+commit `5c8a95f`) and its full sign-off run, whose figures are recorded in
 `runs/signoff.csv`. Timing is with propagated clocks on extracted wires, 5%
-OCV and the specification's uncertainty. CI passed on commit `949ed33` (`ci: 10 passed,
-0 failed`, 46 minutes, from a fresh clone with an empty HOME); the commits
-after it change only documents, records and the pending list.
+OCV and the specification's uncertainty. CI passed on commit `5c8a95f`
+(`ci: 12 passed, 0 failed`, 47 minutes, from a fresh clone with an empty
+HOME); in its own placement, made with eight threads on the placed tile's
+views, the top's own paths reach -20.7 ps. The commits after it change only
+documents and records.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -50,20 +52,21 @@ after it change only documents, records and the pending list.
 | Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
-| Compute clock, top, SS | 1.0 GHz | setup -17.6 ps on 18 endpoints of the weight port's write buffers; outputs -82.5 ps on three scan outputs | top sign-off run, listed as open |
-| Hold, top, FF | 0 ps | -8.9 ps on 33 scan inputs, functional paths pass; flat through the tiles, every tile-to-tile hop at least +71.9 ps, feeder hops +37.8 ps and collector hops +16.3 ps | top sign-off run, `make flat-timing`, listed as open |
+| Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
+| Compute clock, top, SS | 1.0 GHz | setup -16.9 ps on 25 endpoints (activation read selects into feeder 0, the weight port's skid read pointer into the write buffers); scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
+| Hold, top, FF | 0 ps | -17.2 ps on 93 endpoints: 59 from input ports into the skid buffers, 34 scan inputs; flat through the tiles, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +4.6 ps | top sign-off run, `make flat-timing`, listed as open |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8%, top 10.5% (routed) | `make cell-mix` |
+| SLVT share | at most 25% per level | tile 21.8%, top 10.8% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 527.3 ps at SS over all 124,345 registers through the tiles, skew 121.7 ps (fails); the top's own flops at 459.6 ps mean with 95.5 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 163.4 ps at TT on the 7 flops of one leaf net (fails); port skew 29.0 ps against 50 ps | top sign-off run, listed as open |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.44% | sign-off runs |
-| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 514.5 ps at SS over all 124,345 registers through the tiles, skew 109.5 ps (fails); the top's own flops at 477.2 ps mean with 76.8 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
+| Clock slew at the top's flops | at most 60 ps | 74.3 ps at TT on 3 flops of one leaf net (fails); port skew 31.7 ps against 50 ps | top sign-off run, listed as open |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
+| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.4 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | on the routed top, 26,136 pin checks a session: all within 15 ps at SS (-11.3 to +9.1 ps) and all but one at FF (`u_tile_3_3/east_rst` setup, +17.3 ps), in both modes | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,429 flops through all 16 tiles pass on the final netlist of `runs/top-route-5.rst` | `make scan-flush` |
+| Models against flat timing | within 15 ps | on the routed top, 26,120 pin checks a session, all within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,429 flops through all 16 tiles pass on the final netlist of `runs/top-route-6.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -88,18 +91,30 @@ Closed in this state of the repository:
   carry the top's derates in their checks and an earliest clock-to-output
   arc (`flow/taa_tile/model_arcs.tcl`, review finding R4).
 - The top's full sign-off runs on the routed top (`runs/top-route-2.rst`,
-  `runs/top-route-3.rst`, `runs/top-route-5.rst`), the last with its
-  figures recorded in `runs/signoff.csv`.
+  `runs/top-route-3.rst`, `runs/top-route-5.rst`, `runs/top-route-6.rst`),
+  the last with its figures recorded in `runs/signoff.csv`.
+- The top's placed timing: a setup repair on the placement
+  (`flow/taa_array/place_repair.tcl`) takes the top's own paths from
+  -54.7 ps to -14.7 ps at SS with ideal clocks, against the bar of -50 ps.
+  `make top-placed-timing` holds it there in CI, and its self-test fails on
+  the unrepaired placement (-93.0 ps).
 - The top's size: 42,310 of its own cells against 45,000, with the sign
   unpackers mapped to AO22 and OAI22 cells in synthesis
   (`flow/taa_array/synth_names.tcl`).
 - On the top's last build: DRC without a judged marker on the deck's 456
   sampled windows, the GDS holding every wire of the database, the final
   netlist proved equal to the RTL and to the synthesized netlist, structure,
-  crossings, LVS, IR drop (1.44%), power, port skew, bench, coverage,
-  mutants and gate-level simulation passing (`runs/top-route-5.rst`).
+  crossings, LVS, parasitics, IR drop (1.41%), power, port skew, bench,
+  coverage, mutants and gate-level simulation passing
+  (`runs/top-route-6.rst`).
+- Parasitics of the 5,640 chain hops between abutted tiles: the finish
+  draws each hop a wire within its pins (`flow/taa_array/abutment.tcl`),
+  and sign-off's parasitics check now passes.
 - The tile clock drops routed clean, and the scan inputs' false setup paths
-  outside shift with their proof on the layout (`make scan-inputs`).
+  outside shift with their proof on the layout (`make scan-inputs`). The
+  scan outputs' setup is untimed in functional mode, where the interface
+  leaves them undefined, with a proof on the layout that each is a scan
+  flop's output through buffers alone (`make scan-outputs`).
 - The project's own checks: the four-state check (`make xcheck`), the
   floorplan and scan checks of both levels (`make tile-check`,
   `make top-check`), the model tests (`make model-test`), the scan shift
@@ -110,40 +125,36 @@ Closed in this state of the repository:
 
 Open, with the items that `signoff/pending` lists:
 
-- **Top timing** (`runs/top-route-5.rst`). Setup misses by 17.6 ps at SS
-  on 18 endpoints, nearly all from the weight port's skid read pointer into
-  the eight write buffers, and by 82.5 ps on three scan outputs of tile 3_3,
-  430 um from their ports on the south edge. Hold misses by 8.9 ps at FF on
-  33 scan inputs, which the flow repairs with only 5 ps of margin; the
-  functional paths, repaired to 15 ps, pass. 11 pins are over the slew
-  limit at SS, worst 332 ps. At global route only `scan_out[14]` missed
-  (-32.2 ps).
-- **Clock slew.** One leaf net in the activation distributor was routed
-  around the crowded strip, and its 7 flops see 163.4 ps of clock slew at
-  TT against 60 ps.
-- **Repair after routing.** An ECO stage that repairs the routed top needs
-  a detailed route of the changed nets alone. The one tried in
-  `runs/top-route-3.rst` routed the whole top again and left about 50,000
-  DRC markers that the router did not count; its cause has not been found.
-- **Routing.** Four M6 shorts with the tiles' obstruction and one M2
-  spacing remain, all at tile edges (tiles 3_0, 1_3 and 2_3).
-- **Parasitics of abutted nets.** Sign-off's parasitics check names the
-  5,640 chain hop nets between abutted tiles, which have no wire. This row
-  starts with `tool:`; it was run again on the last three builds and fails
-  the same way. Sign-off's routing and LVS checks find the nets connected,
-  and `make tile-check` holds every east pin at its west twin.
+- **Top timing** (`runs/top-route-6.rst`). Setup misses by 16.9 ps at SS
+  on 25 endpoints: the activation distributor's read selects into feeder
+  0's chain data and the weight port's skid read pointer into the eight
+  write buffers. Hold misses by 17.2 ps at FF on 93 endpoints: 59 paths from
+  the activation and weight ports into the skid buffers' flops, whose
+  routed clock arrives later than global route estimated (+4.6 ps there),
+  and 34 scan inputs. 6 pins are over the slew limit at SS, worst 339 ps.
+- **Clock slew.** One leaf net in the activation distributor is routed
+  around the crowded west strip, and 3 of its flops see 74.3 ps of clock
+  slew at TT against 60 ps.
+- **Repair after routing.** `flow/taa_array/eco.tcl` repairs the extracted
+  routed top (it mended all 925 hold endpoints under 4 ps with 666 buffers,
+  and the slew and setup misses but three scan outputs), but no detailed
+  route of its changes alone has worked: afresh, the router routed every
+  net again (704,000 violations early in its first pass); in the route
+  stage's session it ended its first pass at 190,119 violations and
+  stopped on the 312 clock nets that the stage renames. It is not part of
+  the flow (`runs/top-route-6.rst`).
+- **Routing.** Three M6 shorts with the tiles' obstruction and three M2
+  spacings remain, all at tile edges (tiles 2_0 and 2_3).
 - **Own timing checks** (`make own-timing` on the build of
-  `runs/top-route-5.rst`). Flat timing through the tiles gives the same
-  misses as sign-off (setup -85.2 ps at SS, hold -8.9 ps at FF) and holds
-  every hop. The flat and model sessions now count the port budgets from
-  the same register of the top's own, as sign-off does, and the tile models'
-  slew axis reaches 640 ps. Of 26,136 pin checks a session, one remains
-  beyond 15 ps, at FF in both modes: the setup of `u_tile_3_3/east_rst`,
-  where the model is 17.3 ps optimistic on a path with 629 ps of slack.
-  Review finding R4 stays open on that pin.
+  `runs/top-route-6.rst`). Flat timing through the tiles gives the same
+  misses as sign-off (setup -16.9 ps at SS, hold -17.2 ps at FF) and holds
+  every hop; the hop from tile 3_3 into the collector keeps only 4.6 ps at
+  FF. The models now agree with flat timing within 15 ps on every pin
+  check (R4). `make timing-selftest` was not run again in full on this
+  build; its new scan-output case was run on its own and fails as it must.
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
-  clock arrives by 527.3 ps at SS with 121.7 ps of skew against 100 ps
-  (`make clock-tree`); sign-off gives 95.5 ps over the top's own flops.
+  clock arrives by 514.5 ps at SS with 109.5 ps of skew against 100 ps
+  (`make clock-tree`); sign-off gives 76.8 ps over the top's own flops.
 - The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
   pin logic is centred on the far side of the pin edge (listed as
   `top_check_srams`).
@@ -172,13 +183,14 @@ Python 3 with NumPy.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | model tests, four-state check, the bench at both levels and mutants, tile and top flow through placement, floorplan checks and early sign-off of both levels |
+| `make ci` | model tests, four-state check, the bench at both levels and mutants, tile and top flow through placement, floorplan checks, early sign-off of both levels, and the top's placed timing with its self-test |
 | `make tile-place`, `make top-place` | the flow of one level through detailed placement |
 | `make tile-final`, `make top-final` | the flow of one level through routing, fill and GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the routed tile once it exists |
 | `make tile-handoff`, `make top-views` | the hand-off views: GDS, LEF, Liberty (tile), netlist, SPEF, SDC |
 | `make scan-flush` | the scan shift simulation through every chain of both routed levels |
-| `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' proof |
+| `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' and outputs' proofs |
+| `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the unrepaired placement) |
 | `make signoff` | both levels to GDS, the full `signoff run` of each, then the project's own checks |
 | `make pictures` | the layout pictures in `runs/` |
 
