@@ -217,6 +217,7 @@ netlists and parasitics:
 - the cell mix: 10.8% SLVT at the top, 21.8% in the tile;
 - the scan inputs' and the scan outputs' proofs pass.
 
-``make timing-selftest`` was not run again in full on this build. Its new
-case, an inverter before ``scan_out[14]``, was run on its own on the final
-database of ``top-route-5`` and the proof failed as it must.
+``make timing-selftest TIMING_THREADS=6`` then ran in full on this build
+(14 minutes): each of its eleven bad inputs fails as it must, among them
+the new one, an inverter before ``scan_out[14]``, which the scan outputs'
+proof rejects.

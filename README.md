@@ -121,7 +121,7 @@ Closed in this state of the repository:
   simulation through every chain (`make scan-flush`, whose self-test shows
   it failing on a cut, swapped or inverted chain) and the timing scripts
   (`make own-timing`, whose self-test, `make timing-selftest`, fails on
-  each of its ten bad inputs on the last build).
+  each of its eleven bad inputs on the build of `runs/top-route-6.rst`).
 
 Open, with the items that `signoff/pending` lists:
 
@@ -150,8 +150,7 @@ Open, with the items that `signoff/pending` lists:
   misses as sign-off (setup -16.9 ps at SS, hold -17.2 ps at FF) and holds
   every hop; the hop from tile 3_3 into the collector keeps only 4.6 ps at
   FF. The models now agree with flat timing within 15 ps on every pin
-  check (R4). `make timing-selftest` was not run again in full on this
-  build; its new scan-output case was run on its own and fails as it must.
+  check (R4).
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
   clock arrives by 514.5 ps at SS with 109.5 ps of skew against 100 ps
   (`make clock-tree`); sign-off gives 76.8 ps over the top's own flops.
