@@ -72,3 +72,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tile_chunks_per_cycle"
 min = 0.45
+
+# The block's outline at RTL freeze: 392.6 x 564.8 um, sixteen abutted tiles
+# in four chains with their channels and the west, east, north and south strips
+[[goal]]
+figure = "die_area_um2"
+max = 221800

@@ -23,3 +23,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "clk"
 uncertainty_ns = [0.008, 0.030]
+
+# The tile's outline at RTL freeze: 82.57 x 132.30 um, 54% utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 10925
