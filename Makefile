@@ -37,11 +37,23 @@ config_sections = awk -v wanted="$($(2)_sections)" -v known="$(all_sections)" \
 	/^\# / && tolower($$2) in section { part = tolower($$2) } part in keep' \
 	flow/$(1)/config.mk
 
+# A checkout laid anew gives every source a new date, and ORFS would then
+# redo every stage. Where a stage's digest is unchanged, its results and
+# logs take one common date, newer than the sources, so that ORFS keeps them.
+stage_number := synth:1 floorplan:2 place:3 cts:4 route:5 finish:6
+restamp = stamp=$$$$(date +%s); find $(BUILD)/$(1)/results $(BUILD)/$(1)/logs -name '$(patsubst $(2):%,%,$(filter $(2):%,$(stage_number)))_*' \
+	-exec touch -d @$$$$stamp {} +
+
+# A stage that fails loses its digest, so that the next run cleans and
+# redoes it rather than keeping what it left.
+stage = $(call orfs,$(1)) $(2) || { rm -f $(BUILD)/$(1)/digest/$(3).md5; exit 1; }
+
 define digest
 $(BUILD)/$(1)/digest/$(2).md5: FORCE
 	@mkdir -p $$(@D)
 	@{ md5sum $$($(1)_$(2)); $$(call config_sections,$(1),$(2)) | md5sum; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else $$(call orfs,$(1)) clean_$(2) >/dev/null; mv $$@.new $$@; fi
+	@if cmp -s $$@.new $$@; then rm $$@.new; $(call restamp,$(1),$(2)); \
+	else $$(call orfs,$(1)) clean_$(2) >/dev/null; mv $$@.new $$@; fi
 endef
 
 .PHONY: FORCE

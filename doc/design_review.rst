@@ -203,7 +203,11 @@ has no result yet, and the README's open items list it.
      - moderate
      - The derate of the unshared latency is added to the hop hold budget at
        both corners, and the tile's port constraints carry it.
-     - tile sign-off hold, then flat hold on every hop (planned)
+     - tile sign-off hold, then flat hold on every hop in both modes at SS,
+       TT and FF (`make flat-timing` on the build of runs/top-route-6.rst):
+       every tile-to-tile hop holds by at least 71.8 ps and every feeder hop
+       by 52.0 ps; the hop from tile 3_3 into the collector holds by 4.6 ps
+       at FF, which passes but leaves little margin
 
 Chunk buffer change
 -------------------
@@ -241,8 +245,10 @@ of the proposal was dropped, so only the two-entry buffer was built.
      - The buffer change alone saved 6,000 cells (53,266 to 47,268), so the
        top is still 2,268 cells over. Flat synthesis of the top gave 44,122
        but put the weight port's skid control 137 ps over at placement, so
-       the top stays hierarchical and the gap stays open.
-     - sign-off size check on the synthesized top (open)
+       the top stays hierarchical. Mapping the sign unpackers to AO22 and
+       OAI22 cells in synthesis closed the gap.
+     - sign-off size check: 42,310 of the top's own cells against 45,000 in
+       the full sign-off run of runs/top-route-6.rst
    * - R19
      - If a chain sent straight from a buffer entry, freeing the entry when
        the last chain takes it would let a waiting chunk overwrite it one

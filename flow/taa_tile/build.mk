@@ -15,25 +15,25 @@ $(foreach stage,synth floorplan place cts route finish,$(eval $(call digest,taa_
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check tile-early
 
 tile-synth: $(BUILD)/taa_tile/digest/synth.md5
-	$(call orfs,taa_tile) synth
+	$(call stage,taa_tile,synth,synth)
 
 tile-floorplan: tile-synth $(BUILD)/taa_tile/digest/floorplan.md5
-	$(call orfs,taa_tile) floorplan
+	$(call stage,taa_tile,floorplan,floorplan)
 
 tile-place: tile-floorplan $(BUILD)/taa_tile/digest/place.md5
-	$(call orfs,taa_tile) place
+	$(call stage,taa_tile,place,place)
 
 tile-cts: tile-place $(BUILD)/taa_tile/digest/cts.md5
-	$(call orfs,taa_tile) cts
+	$(call stage,taa_tile,cts,cts)
 
 tile-grt: tile-cts $(BUILD)/taa_tile/digest/route.md5
-	$(call orfs,taa_tile) grt
+	$(call stage,taa_tile,grt,route)
 
 tile-route: tile-grt
-	$(call orfs,taa_tile) route
+	$(call stage,taa_tile,route,route)
 
 tile-final: tile-route $(BUILD)/taa_tile/digest/finish.md5
-	$(call orfs,taa_tile) finish
+	$(call stage,taa_tile,finish,finish)
 
 TILE_RESULTS := $(BUILD)/taa_tile/results/asap7/taa_tile/base
 
