@@ -65,24 +65,67 @@ include tests/checks.mk
 include tests/scan/scan.mk
 include tests/timing/timing.mk
 
-# Continuous integration, cheapest checks first. Each step prints its time,
-# and the first failure stops the run.
-CI_STEPS := model-test xcheck tile-bench top-bench tile-place tile-check tile-early \
-            top-place top-early top-check top-placed-timing top-placed-timing-selftest
+# Continuous integration
+#
+# The steps run in three groups side by side, 15 threads in all. Each group
+# takes its steps in order, cheapest first, at its own fixed thread count,
+# so that a run repeats. The top's mutants reach about 28 GB, so they have a
+# group to themselves, and the other groups hold nothing larger than a
+# placement (8 GB). A step waits until the steps that it needs have passed.
+# After the first failure no step starts, and steps already running finish.
+# Each step's output is printed whole when it ends, then its time.
+CI_GROUPS := bench flow checks
 
+CI_bench          := top-bench
+CI_bench_threads  := 4
+
+# The placed timing and its self-test write the same log, so they share a group.
+CI_flow           := tile-place top-place top-placed-timing top-placed-timing-selftest
+CI_flow_threads   := 8
+
+CI_checks         := model-test xcheck tile-bench top-coverage tile-check tile-early top-check top-early
+CI_checks_threads := 3
+
+CI_NEEDS_tile-check                 := tile-place
+CI_NEEDS_tile-early                 := tile-place
+CI_NEEDS_top-place                  := tile-place
+CI_NEEDS_top-check                  := top-place
+CI_NEEDS_top-early                  := top-place
+CI_NEEDS_top-placed-timing          := top-place
+CI_NEEDS_top-placed-timing-selftest := top-place
+
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_$(group)))
+CI_LOGS  := build/ci
+ci_make   = $(MAKE) --no-print-directory
+
+ci_group = { $(foreach step,$(CI_$(1)),run_step $(step) $(CI_$(1)_threads) $(filter $(CI_STEPS),$(CI_NEEDS_$(step)));) true; } &
+
+ci: SHELL := /bin/bash
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); begin=$$(date +%s); \
+	report() { { flock 9; [ -z "$$2" ] || cat $$2; echo "$$1"; } 9> $(CI_LOGS)/print.lock; }; \
+	wait_for() { until [ -e $(CI_LOGS)/$$1.passed ]; do [ -e $(CI_LOGS)/stop ] && return 1; sleep 5; done; }; \
+	run_step() { \
+		step=$$1; threads=$$2; shift 2; \
+		for need in "$$@"; do wait_for $$need || break; done; \
+		if [ -e $(CI_LOGS)/stop ]; then report "ci: $$step not run"; return; fi; \
 		start=$$(date +%s); \
-		if ! $(MAKE) --no-print-directory $$step; then \
-			echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; \
-			echo "ci: $$passed passed, 1 failed"; \
-			exit 1; \
+		if $(ci_make) $$step NUM_CORES=$$threads SIGNOFF_CORES=$$threads > $(CI_LOGS)/$$step.log 2>&1; then \
+			touch $(CI_LOGS)/$$step.passed; \
+			report "ci: $$step took $$(( $$(date +%s) - start )) s" $(CI_LOGS)/$$step.log; \
+		else \
+			touch $(CI_LOGS)/stop $(CI_LOGS)/$$step.failed; \
+			report "ci: $$step failed after $$(( $$(date +%s) - start )) s" $(CI_LOGS)/$$step.log; \
 		fi; \
-		passed=$$((passed + 1)); \
-		echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "ci: $$passed passed, 0 failed"
+	}; \
+	$(foreach group,$(CI_GROUPS),echo "ci: $(group) at $(CI_$(group)_threads) threads: $(CI_$(group))";) \
+	$(foreach group,$(CI_GROUPS),$(call ci_group,$(group))) \
+	wait; \
+	passed=$$(ls $(CI_LOGS) | grep -c '\.passed$$'); \
+	failed=$$(ls $(CI_LOGS) | grep -c '\.failed$$'); \
+	echo "ci: finished after $$(( $$(date +%s) - begin )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
 
 # Sign-off of every level, then the project's own checks. Both levels are
 # built to GDS first, the tile with its hand-off views. Every check runs, and

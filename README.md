@@ -182,7 +182,7 @@ Python 3 with NumPy.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | model tests, four-state check, the bench at both levels and mutants, tile and top flow through placement, floorplan checks, early sign-off of both levels, and the top's placed timing with its self-test |
+| `make ci` | model tests, four-state check, the bench with coverage and mutants at both levels, tile and top flow through placement, floorplan checks, early sign-off of both levels, and the top's placed timing with its self-test, in three groups side by side |
 | `make tile-place`, `make top-place` | the flow of one level through detailed placement |
 | `make tile-final`, `make top-final` | the flow of one level through routing, fill and GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the routed tile once it exists |
@@ -194,7 +194,10 @@ Python 3 with NumPy.
 | `make pictures` | the layout pictures in `runs/` |
 
 Build results go to `build/`, which can be a link to a folder elsewhere. CI
-takes about 40 minutes, most of it the mutant run and the two placements.
+runs its steps in three groups side by side on 15 cores and keeps each
+step's log in `build/ci/`. Judged from the times of its steps run one at a
+time, it should take about 22 minutes, most of it the two placements with
+the top's mutant run beside them.
 
 The main bench is `tb/taa_array_tb.sv` with ten runs; the crossing sweeps
 that do not fit in its twelve runs are in the second bench,
