@@ -59,6 +59,29 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Hand-off views
+#
+# Each level's build.mk copies its GDS, LEF and netlist into its hand-off
+# folder. handoff_views then writes the parasitics of each corner and the
+# SDC of each mode there, from the routed database, and check_views fails
+# on every view of a list that is missing or empty in a folder.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+handoff_names = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+
+handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/spef.tcl \
+	SPEF_CORNER=$(corner) HANDOFF_DIR=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=handoff_$(corner) >/dev/null &&) \
+	$(foreach mode,$(HANDOFF_MODES),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+	MODE=$(mode) HANDOFF_DIR=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=handoff_$(mode) >/dev/null &&) true
+
+check_views = missing=0; \
+	for view in $(2); do \
+		test -s $(1)/$$view || { echo "handoff: $(1)/$$view missing or empty"; missing=$$((missing + 1)); }; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: $$missing of $(words $(2)) views missing or empty"; exit 1; fi; \
+	echo "handoff: $(words $(2)) views in $(1)"
+
 include flow/taa_tile/build.mk
 include flow/taa_array/build.mk
 include tests/checks.mk
@@ -141,6 +164,25 @@ signoff:
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top xcheck tile-check top-check scan-flush own-timing
 
+# Hand-off to chip integration: every view of both levels, built from the
+# routed databases into one folder. handoff-check runs the last step alone,
+# on any folder (make handoff-check HANDOFF=DIR).
+HANDOFF       := build/handoff
+HANDOFF_VIEWS := $(addprefix taa_tile/,$(TILE_HANDOFF_VIEWS)) $(addprefix taa_array/,$(TOP_HANDOFF_VIEWS))
+
+.PHONY: handoff handoff-check
+handoff:
+	$(MAKE) --no-print-directory tile-handoff
+	$(MAKE) --no-print-directory top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp -r $(TILE_HANDOFF) $(HANDOFF)/taa_tile
+	cp -r $(TOP_HANDOFF) $(HANDOFF)/taa_array
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	@$(call check_views,$(HANDOFF),$(HANDOFF_VIEWS))
+
 # Layout pictures for runs/ and the README, drawn by KLayout from each
 # level's placed and routed databases
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -151,12 +193,12 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 picture = openroad -no_init -no_splash -exit <(echo "read_db $(1); write_def $(BUILD)/$(2).def") >/dev/null && \
 	klayout -zz -r flow/common/picture.py -rd layout=$(BUILD)/$(2).def -rd lefs="$(PICTURE_LEFS)" \
-	-rd png=runs/$(2).png -rd width=$(3) -rd height=$(4)
+	-rd png=runs/$(2).png -rd width=$(3) -rd height=$(4) $(if $(5),-rd colour=$(5))
 
 .PHONY: pictures
 pictures: SHELL := /bin/bash
 pictures:
-	$(call picture,$(TILE_RESULTS)/3_place.odb,taa_tile_placed,400,640)
+	$(call picture,$(TILE_RESULTS)/3_place.odb,taa_tile_placed,680,640,unit)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,taa_array_placed,500,720)
 	$(call picture,$(TILE_RESULTS)/6_final.odb,taa_tile_routed,400,640)
 	$(call picture,$(TOP_RESULTS)/6_final.odb,taa_array_routed,500,720)

@@ -50,11 +50,19 @@ top-final: top-route $(BUILD)/taa_array/digest/finish.md5
 
 TOP_RESULTS := $(BUILD)/taa_array/results/asap7/taa_array/base
 
-# Hand-off views of the block: GDS, LEF, netlist, SPEF and SDC
-TOP_VIEWS := $(addprefix $(TOP_RESULTS)/,6_final.gds taa_array.lef 6_final.v 6_final.spef 6_final.sdc)
+# Hand-off views of the block: GDS, LEF, netlist, the SPEF of each corner
+# and the SDC of each mode, from the routed top
+TOP_HANDOFF       := $(BUILD)/taa_array/handoff
+TOP_HANDOFF_VIEWS := $(call handoff_names,taa_array)
 
 top-views: top-final $(TOP_RESULTS)/taa_array.lef
-	@for view in $(TOP_VIEWS); do test -s $$view || { echo "top-views: $$view missing"; exit 1; }; done
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/taa_array.gds
+	cp $(TOP_RESULTS)/taa_array.lef $(TOP_HANDOFF)/taa_array.lef
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/taa_array.v
+	$(call handoff_views,taa_array,$(TOP_HANDOFF))
+	@$(call check_views,$(TOP_HANDOFF),$(TOP_HANDOFF_VIEWS))
 
 $(TOP_RESULTS)/taa_array.lef: $(TOP_RESULTS)/6_final.odb flow/taa_array/abstract.tcl
 	$(call orfs,taa_array) run RUN_SCRIPT=$(CURDIR)/flow/taa_array/abstract.tcl RUN_LOG_NAME_STEM=abstract >/dev/null

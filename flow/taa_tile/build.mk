@@ -82,11 +82,14 @@ $(TILE_RESULTS)/taa_tile.views: $(view_inputs)
 
 # Hand-off views
 #
-# GDS, LEF, the three Liberty models, the netlist, the extracted SPEF and
-# one SDC per mode, all from the routed tile. The SDCs are written after
-# the tree, so that the port budgets name the register at the mean clock
-# arrival and need no script of the sign-off tools.
-TILE_HANDOFF := $(BUILD)/taa_tile/handoff
+# GDS, LEF, the three Liberty models, the netlist, the SPEF of each corner
+# and the SDC of each mode, all from the routed tile. The models are the
+# ones that the top reads, brought up to date from the routed tile first.
+# The SDCs are written after the tree, so that the port budgets name the
+# register at the mean clock arrival and need no script of the sign-off
+# tools.
+TILE_HANDOFF       := $(BUILD)/taa_tile/handoff
+TILE_HANDOFF_VIEWS := $(call handoff_names,taa_tile) $(filter %.lib,$(TILE_VIEW_NAMES))
 
 .PHONY: tile-handoff
 tile-handoff: tile-final
@@ -95,9 +98,6 @@ tile-handoff: tile-final
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/taa_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/taa_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/taa_tile.spef
 	cp $(addprefix $(TILE_RESULTS)/,$(TILE_VIEW_NAMES)) $(TILE_HANDOFF)/
-	$(foreach mode,func shift,$(call orfs,taa_tile) run RUN_SCRIPT=$(CURDIR)/flow/taa_tile/handoff.tcl \
-		MODE=$(mode) HANDOFF_DIR=$(CURDIR)/$(TILE_HANDOFF) RUN_LOG_NAME_STEM=handoff_$(mode) >/dev/null &&) true
-	cd $(TILE_HANDOFF) && test -s taa_tile_func.sdc && test -s taa_tile_shift.sdc
-	ls -l $(TILE_HANDOFF)
+	$(call handoff_views,taa_tile,$(TILE_HANDOFF))
+	@$(call check_views,$(TILE_HANDOFF),$(TILE_HANDOFF_VIEWS))

@@ -186,7 +186,7 @@ Python 3 with NumPy.
 | `make tile-place`, `make top-place` | the flow of one level through detailed placement |
 | `make tile-final`, `make top-final` | the flow of one level through routing, fill and GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the routed tile once it exists |
-| `make tile-handoff`, `make top-views` | the hand-off views: GDS, LEF, Liberty (tile), netlist, SPEF, SDC |
+| `make handoff` | every hand-off view of both levels in `build/handoff/`: GDS, LEF, Liberty (tile), netlist, SPEF per corner, SDC per mode (doc/integration.rst) |
 | `make scan-flush` | the scan shift simulation through every chain of both routed levels |
 | `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' and outputs' proofs |
 | `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the unrepaired placement) |
@@ -213,5 +213,5 @@ that do not fit in its twelve runs are in the second bench,
 | `tests/` | the model tests, the four-state check, the scan shift simulation (`scan/`) and the timing checks (`timing/`) |
 | `flow/` | the flow's Tcl library, per level: setup, floorplan, pins, grid, scan, clock, constraints by mode, checks |
 | `designs/`, `signoff/` | the sign-off configuration of each level, the specification's locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, the run records and the layout pictures |
