@@ -9,7 +9,8 @@ taa_array_floorplan := flow/taa_array/floorplan.tcl flow/taa_array/layout.tcl fl
 taa_array_place     := flow/taa_array/scan.tcl flow/taa_array/place_repair.tcl
 taa_array_cts       := flow/taa_array/clock_buffers.tcl flow/taa_array/clock_trunk.tcl flow/taa_array/clock.tcl
 taa_array_route     := flow/taa_array/route_open.tcl flow/taa_array/route_guides.tcl flow/taa_array/port_buffers.tcl
-taa_array_finish    := flow/taa_array/final.tcl flow/taa_array/abstract.tcl flow/taa_array/names.tcl flow/taa_array/abutment.tcl
+taa_array_finish    := flow/taa_array/eco.tcl flow/taa_array/final.tcl flow/taa_array/abstract.tcl flow/taa_array/names.tcl \
+                       flow/taa_array/abutment.tcl
 
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call digest,taa_array,$(stage))))
 
@@ -30,23 +31,23 @@ $(TOP_TILE_LEF): build/flow/taa_tile/results/asap7/taa_tile/base/taa_tile.lef fl
 	tclsh flow/taa_array/tile_lef.tcl $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $< $@
 
 top-synth: $(TOP_TILE_DEPS) $(TOP_TILE_LEF) $(BUILD)/taa_array/digest/synth.md5
-	$(call orfs,taa_array) synth
+	$(call stage,taa_array,synth,synth)
 
 top-floorplan: top-synth $(BUILD)/taa_array/digest/floorplan.md5
-	$(call orfs,taa_array) floorplan
+	$(call stage,taa_array,floorplan,floorplan)
 
 top-place: top-floorplan $(BUILD)/taa_array/digest/place.md5
-	$(call orfs,taa_array) place
+	$(call stage,taa_array,place,place)
 
 top-cts: top-place $(BUILD)/taa_array/digest/cts.md5
-	$(call orfs,taa_array) cts
+	$(call stage,taa_array,cts,cts)
 
 top-route: top-cts $(BUILD)/taa_array/digest/route.md5
-	$(call orfs,taa_array) route
+	$(call stage,taa_array,route,route)
 
 # The GDS merges the tile's own GDS, so it waits for the routed tile.
 top-final: top-route $(BUILD)/taa_array/digest/finish.md5
-	$(call orfs,taa_array) finish
+	$(call stage,taa_array,finish,finish)
 
 TOP_RESULTS := $(BUILD)/taa_array/results/asap7/taa_array/base
 

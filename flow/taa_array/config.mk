@@ -93,5 +93,19 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 
 # Finishing
 export ADDITIONAL_GDS        = $(TILE_VIEWS)/6_final.gds
-export POST_DENSITY_FILL_TCL = $(TOP_DIR)/names.tcl
+export POST_DENSITY_FILL_TCL = $(TOP_DIR)/eco.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
+
+# Repairs on the extracted routed top (eco.tcl): slew margin in percent of
+# the limit, setup and hold margins in ps, and the clock slew at SS above
+# which a clock net gets a larger driver and is routed again, in ps. The
+# collector's flops behind the last tiles take their own hold uncertainty
+# during the repair. A pin's uncertainty replaces its clock's 8 ps, so 17 ps
+# gives them 9 ps more margin than the rest. The platform's fill cells are
+# not passed to this stage, so they are named here.
+export TOP_ECO_SLEW_MARGIN     = 10
+export TOP_ECO_SETUP_MARGIN    = 8
+export TOP_ECO_HOLD_MARGIN     = 6
+export TOP_ECO_HOP_HOLD_UNCERTAINTY = 17
+export TOP_ECO_CLOCK_SLEW      = 50
+export TOP_ECO_FILL_CELLS      = $(FILL_CELLS)

@@ -1,63 +1,47 @@
-# taa_array repairs on the routed top, in the detailed router's session
+# taa_array repairs on the extracted routed top, ahead of the finish
 #
-# NOT PART OF THE FLOW. This stage was tried as POST_DETAIL_ROUTE_TCL of the
-# route stage on the build of runs/top-route-6.rst and failed there; the
-# flow runs without it, and the record gives the figures.
+# Global route repairs on estimated wires, and once routed a few hundred
+# endpoints miss again: the routed clock reaches the skid buffers' flops
+# later than estimated, and some nets are routed longer. We extract the
+# routed top, repair slew, setup and hold on those parasitics, and route
+# again only the nets that the repairs touched.
 #
-# Global route repairs on estimated wires. Once routed, a few dozen to a
-# few hundred endpoints miss. After the first detailed route this script
-# extracts the routed top, repairs on the extracted wires, and routes again
-# only the nets whose pins changed or moved, that carry a marker, and clock
-# nets with slow edges.
-#
-# What failed:
-# - A router started afresh on the saved routed database read every net's
-#   guides and routed all of them again over their wires: it stood at
-#   704,000 violations a tenth of the way into its first pass, with or
-#   without the kept nets' guides.
-# - Inside the route stage's own session the repairs worked (666 hold
-#   buffers, 8 slew buffers, 13 cells resized for setup), but the second
-#   detailed route assigned tracks to every net again, ended its first pass
-#   at 190,119 violations, and stopped on broken connections
-#   (DRT-0206) in the 312 clock nets that the extraction below renames.
-#   Renaming them back once the parasitics are read is the next thing to
-#   try; routing the changed nets with every other net held as a special
-#   net is the other.
+# The detailed router keeps a net's wires only when it has seen them in an
+# earlier call of the same session. Started afresh on the repaired top, it
+# took every net for unrouted and stopped with broken nets (DRT-0206), so a
+# first call with no work in it comes before the repairs. Renaming a net
+# between the calls does the same harm, which is why every rename happens
+# first.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+source $::env(PROJECT_ROOT)/flow/taa_array/names.tcl
 
-# The tree scripts name each buffer's output net after the buffer, and a
-# parasitics file read back takes such a net's inner nodes for pins of the
-# instance: the clock nets then lost their wires, and the clock reached the
-# registers 180 ps early at SS. The nets take the suffix that names.tcl
-# gives them at the finish.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
-      error "eco: cannot rename net $name"
-    }
-  }
-}
+# Router state of the routed top
+set fillers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
+remove_fillers
+puts "eco: $fillers fillers removed"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) \
+  -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -verbose 1]
+detailed_route {*}$route_args -droute_end_iter 0 -output_drc $::env(REPORTS_DIR)/6_eco_start_drc.rpt
 
 # Extracted parasitics
 #
 # The extractor reads each cut layer's resistance from the technology,
-# where it is zero; these are the platform's values (its setRC.tcl), in
+# where it is zero. These are the platform's values (its setRC.tcl), in
 # ohms.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [$tech findLayer $layer] setResistance $ohms
 }
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
 }
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_summary {when} {
   foreach corner {slow fast} side {max min} {
@@ -75,18 +59,22 @@ proc eco_summary {when} {
   report_checks -path_delay max -group_path_count 10 -format end -scenes slow
   report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 }
-
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-eco_extract 5_2_eco_before
 eco_summary before
+
+# Cells as routed, to tell the ones that the repairs add, resize or move
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
 
 # Clock nets with a slow edge at their registers
 #
-# On the build of runs/top-route-5.rst one leaf net of the activation
-# distributor was routed around the west strip, about 200 um for a span of
-# 47 um, and its seven flops saw 167 ps of clock slew at SS (163 ps at TT
-# in sign-off, against 60 ps). Such nets are routed again below.
+# One leaf net of the activation distributor is routed around the west
+# strip, about 200 um for a span of 47 um, and three of its flops saw 74 ps
+# of clock slew at TT against 60 ps. Such a net gets the next larger clock
+# buffer and is routed again.
+set larger_buffer {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_reroute {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
@@ -103,28 +91,43 @@ foreach net [$block getNets] {
     }
   }
   if {$worst > $::env(TOP_ECO_CLOCK_SLEW)} {
-    puts [format "eco: clock net %s, %.1f ps of slew at its registers" [$net getName] $worst]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+    }
+    puts [format "eco: clock net %s, %.1f ps of slew at its registers, driver %s now %s" \
+      [$net getName] $worst $master [[$driver getMaster] getName]]
     lappend clock_reroute $net
   }
 }
 
-# Cells as routed, to tell the ones that the repairs add, resize or move
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-# The global router's layers as in route_open.tcl: M8 joins the range with
+# The global router's layers as in route_open.tcl. M8 joins the range with
 # no capacity, so that M7 stays open over the tiles.
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental -allow_congestion
 
+# Hold margin of the collector hops
+#
+# The hop from the last tile of each chain into the result collector held
+# by only 4.6 ps at FF in flat timing. The collector's flops on those hops
+# get extra hold uncertainty for the repair alone, which takes the margin
+# from the top's side.
+set hop_clocks {}
+foreach path [find_timing_paths -path_delay min -through [get_pins u_tile_*_3/east_res_*] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  lappend hop_clocks [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]
+}
+set hop_clocks [lsort -unique $hop_clocks]
+if {[llength $hop_clocks] == 0} {
+  error "eco: no collector flops behind the last tiles"
+}
+set_clock_uncertainty -hold $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) $hop_clocks
+puts "eco: [llength $hop_clocks] collector flops with $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
 # Slew, then setup at SS, then hold at FF, each with a small margin for the
-# second route. The clock nets are the tree's. The flow's SDC still times
-# the scan outputs in functional mode, where sign-off does not (func.sdc),
-# so setup repair leaves the three that it cannot mend.
+# second route. The clock nets are the tree's.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -132,12 +135,17 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
+# The flow's SDC leaves scan_en and test_mode free, so that shift paths get
+# their hold repair, but sign-off holds both constant in every mode. Their
+# own paths need no hold buffers here.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
+unset_clock_uncertainty -hold $hop_clocks
 
 # Only new and resized cells move, so that the rest keeps its wires.
 set changed {}
@@ -149,7 +157,28 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+# A new cell that abuts an unchanged one can take the last access point of
+# its pin: on the first full run the router then stopped (DRT-1231) on the
+# scan enable pin of a flop beside new cells. New and resized cells keep
+# one site clear on each side.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
+
+# Should the legaliser fail with the other cells held, the check names the
+# cells, and it runs again with every cell free to move. The cells that it
+# moves are routed again with the rest.
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalising the new cells alone failed ($message)"
+  catch {check_placement -verbose} message
+  puts "eco: $message"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 0]
+    }
+  }
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -163,7 +192,8 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Nets to route again: those of every new, resized or moved cell, those
-# that the detailed router left a marker on, and the slow clock nets.
+# that the first call of the router left a marker on, and the slow clock
+# nets.
 set reroute [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -177,17 +207,19 @@ foreach net $clock_reroute {
   dict set reroute [$net getName] $net
 }
 set markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set report [open $::env(REPORTS_DIR)/6_eco_start_drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [$block findNet [string map {\\ {}} $name]]
   }
   if {$net eq "NULL"} {
-    error "eco: no net $name of the route's markers"
+    error "eco: no net $name of the router's markers"
   }
-  dict set reroute [$net getName] $net
-  incr markers
+  if {![$net isSpecial]} {
+    dict set reroute [$net getName] $net
+    incr markers
+  }
 }
 close $report
 dict for {name net} $reroute {
@@ -195,14 +227,48 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] new, resized or moved cells; [dict size $reroute] nets to route again, $markers of them from route markers and [llength $clock_reroute] clock nets"
+puts "eco: [llength $changed] new, resized or moved cells; [dict size $reroute] nets to route again,\
+  $markers of them from the router's markers and [llength $clock_reroute] clock nets"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing of the unrouted nets, with the route stage's settings
+# Detailed routing of the unrouted nets
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route {*}$::all_args
+#
+# The router can stop with DRT-1231 on a pin of a net that the repairs did
+# not touch, when that pin finds no access point beside a new cell. Such a
+# net loses its wires too, and the router runs again.
+set route_log $::env(REPORTS_DIR)/6_eco_route.log
+for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args -droute_end_iter 64 \
+                              -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]} message]} {incr attempt} {
+  set channel [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt == 4 || [llength $pins] == 0} {
+    error "eco: detailed route failed ($message)"
+  }
+  foreach {- name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $name"
+    }
+    set net [$iterm getNet]
+    puts "eco: no access point on $name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "eco: the repaired top has unrouted nets"
+}
 
-eco_extract 5_2_eco_after
-eco_summary after
+filler_placement $::env(TOP_ECO_FILL_CELLS)
+global_connect
+source $::env(PROJECT_ROOT)/flow/taa_array/names.tcl
+source $::env(PROJECT_ROOT)/flow/taa_array/abutment.tcl
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,5 +1,4 @@
-# taa_array net names apart from instance and port names, and wires on the
-# chain hops between abutted tiles
+# taa_array net names apart from instance and port names
 
 # The tree scripts name each buffer's output net after the buffer. An
 # instance and a net share one name space in a Verilog module, so the
@@ -33,5 +32,3 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "names: $moved nets renamed apart from the ports they no longer reach"
-source $::env(PROJECT_ROOT)/flow/taa_array/abutment.tcl
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
