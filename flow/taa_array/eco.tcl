@@ -128,13 +128,19 @@ puts "eco: [llength $hop_clocks] collector flops with $::env(TOP_ECO_HOP_HOLD_UN
 
 # Slew, then setup at SS, then hold at FF, each with a small margin for the
 # second route. The clock nets are the tree's.
-set clock_nets {}
+#
+# The scan enable nets are held too. Sign-off finds no slew miss on them,
+# and on the first full run a buffer that the slew repair put in one of
+# them left a flop's scan enable pin without an access point once routed
+# (DRT-1231) in every attempt.
+set held_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" || "SE" in [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]} {
     $net setDoNotTouch 1
-    lappend clock_nets $net
+    lappend held_nets $net
   }
 }
+puts "eco: [llength $held_nets] clock and scan enable nets held"
 # The flow's SDC leaves scan_en and test_mode free, so that shift paths get
 # their hold repair, but sign-off holds both constant in every mode. Their
 # own paths need no hold buffers here.
@@ -142,7 +148,7 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
-foreach net $clock_nets {
+foreach net $held_nets {
   $net setDoNotTouch 0
 }
 unset_clock_uncertainty -hold $hop_clocks
@@ -235,34 +241,53 @@ global_route -end_incremental -allow_congestion \
 # Detailed routing of the unrouted nets
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-#
-# The router can stop with DRT-1231 on a pin of a net that the repairs did
-# not touch, when that pin finds no access point beside a new cell. Such a
-# net loses its wires too, and the router runs again.
-set route_log $::env(REPORTS_DIR)/6_eco_route.log
-for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args -droute_end_iter 64 \
-                              -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]} message]} {incr attempt} {
-  set channel [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error "eco: detailed route failed ($message)"
-  }
-  foreach {- name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net on pin $name"
-    }
-    set net [$iterm getNet]
-    puts "eco: no access point on $name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+
+# The router's own schedule, stepped by hand. Its third pass, with the
+# route boxes shifted by five cells, stopped every full run on this top
+# with DRT-1231 on the same flop's scan enable pin: the pin crosses a box
+# edge there and all its access points lie outside the box. A net with
+# wires that the router has seen is included in those early passes
+# whatever the repairs did, so the pass is left out. The passes after it
+# work only around markers, and one that stops on such a pin is skipped.
+# The rows are the router's (size, offset, maze iterations, DRC, marker
+# and fixed shape costs, marker decay, rip-up mode, guides), with its rip-up
+# modes 3 (incremental), 0 (DRC) and 2 (near DRC) and its shape and marker
+# costs of 8 and 32. Its passes that rip up everything are left out too.
+set shape 8
+set marker 32
+set passes [list \
+  [list 7 0 3 $shape 0 $shape 0.95 3 1] [list 7 -2 3 $shape $shape $shape 0.95 3 1]]
+foreach {drc mark fixed decay offsets mode} [list \
+    $shape $marker [expr {2 * $shape}] 0.95 {0 -1 -2 -3 -4 -5 -6} 0 \
+    [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 {0 -1 -2 -3 -4} 0 \
+    [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 {-5 -6} 0 \
+    [expr {4 * $shape}] $marker [expr {4 * $shape}] 0.95 {0 -1} 0 \
+    [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 {-2 -3 -4} 0 \
+    $shape $marker [expr {10 * $shape}] 0.95 {-5} 2 \
+    [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 {-6} 0 \
+    [expr {8 * $shape}] [expr {2 * $marker}] [expr {10 * $shape}] 0.95 {0 -1 -2 -3} 0 \
+    $shape $marker [expr {50 * $shape}] 0.95 {-4} 2 \
+    [expr {8 * $shape}] [expr {2 * $marker}] [expr {50 * $shape}] 0.95 {-5 -6} 0 \
+    [expr {16 * $shape}] [expr {4 * $marker}] [expr {50 * $shape}] 0.95 {0 -1 -2} 0 \
+    $shape $marker [expr {50 * $shape}] 0.95 {-3} 2 \
+    [expr {16 * $shape}] [expr {4 * $marker}] [expr {50 * $shape}] 0.95 {-4 -5} 0 \
+    [expr {16 * $shape}] [expr {4 * $marker}] [expr {100 * $shape}] 0.99 {-6 0 -1} 0] {
+  foreach offset $offsets {
+    lappend passes [list 7 $offset 8 $drc $mark $fixed $decay $mode 0]
   }
 }
+detailed_route {*}$route_args -single_step_dr -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+foreach pass $passes {
+  if {[catch {drt::detailed_route_step_drt {*}$pass} message]} {
+    puts "eco: router pass $pass stopped ($message) and is skipped"
+    continue
+  }
+  puts "eco: router pass $pass leaves [drt::detailed_route_num_drvs] markers"
+  if {[drt::detailed_route_num_drvs] == 0} {
+    break
+  }
+}
+drt::step_end
 if {![design_is_routed]} {
   error "eco: the repaired top has unrouted nets"
 }
