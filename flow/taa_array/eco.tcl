@@ -130,9 +130,7 @@ puts "eco: [llength $hop_clocks] collector flops with $::env(TOP_ECO_HOP_HOLD_UN
 # second route. The clock nets are the tree's.
 #
 # The scan enable nets are held too. Sign-off finds no slew miss on them,
-# and on the first full run a buffer that the slew repair put in one of
-# them left a flop's scan enable pin without an access point once routed
-# (DRT-1231) in every attempt.
+# and their buffer tree is the route stage's.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || "SE" in [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]} {
