@@ -1,0 +1,215 @@
+Top level, repair after routing as a stage of the finish
+=======================================================
+
+This build keeps the routed top of ``top-route-6`` (placement, tree, global
+and detailed route unchanged) and runs the finish again with the repair
+after routing as its first step. The RTL, synthesis, the floorplan and the
+tile are unchanged. The flow ran with
+``make top-final NUM_CORES=12 TOP_TILE_DEPS=`` on commit ``b009794``.
+
+The changes were:
+
+- ``eco.tcl`` is now the finish's ``POST_DENSITY_FILL_TCL`` hook (commits
+  ``c4c36ba`` and ``b009794``);
+- each stage whose digest is unchanged keeps its results across a new
+  checkout, and a stage that fails loses its digest (commit ``80999d9``).
+  Without the first, ORFS took the new dates of a fresh checkout for
+  changed sources and started the top's synthesis again.
+
+Repair after routing
+--------------------
+
+The top's repair after routing is now a stage of the flow. ``eco.tcl`` runs
+in the finish's first step (``POST_DENSITY_FILL_TCL``), on the routed top
+with its fillers taken out, and ``make top-final`` runs it. It extracts the
+routed top, repairs slew, setup at SS and hold at FF on those parasitics,
+and routes again only the nets that the repairs touched, the nets of the
+router's markers and the slow clock nets.
+
+Why the router took every net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two failures of ``top-route-6`` were repeated on the flow's own small
+example design (``gcd`` on ASAP7, routed in 90 s), where each trial takes a
+minute. The detailed router reads a net's existing wires as its own, and
+leaves them alone in its first three passes, only when the same session
+has already run it once on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on the routed ``gcd``
+     - Result
+   * - New session: incremental global route, then detailed route, no change
+     - 51 nets with pins outside their guides, then ``DRT-0206``
+   * - Route stage's session, no change
+     - 0 markers, no net changed
+   * - Route stage's session, 8 hold buffers, 106 nets renamed before the
+       extraction and left so
+     - ``DRT-0206`` on the renamed nets, as on the top
+   * - The same, with the names put back before the second route
+     - 43 markers, then 3, then 0; 16 nets unrouted, 47 changed, 8 new
+   * - New session: a first detailed route with no work (one pass), then the
+       repairs and the second route
+     - 10 hold buffers; 57 markers, then 3, then 0; 52 nets changed, 10 new
+
+So the renamed clock nets were the cause of ``DRT-0206``: the router still
+knew them by their old names, took the renamed ones for new nets, and
+found both copies' wires in the way. The stage now gives every net its
+final name (``names.tcl``) before the router first runs, and renames
+nothing afterwards. It runs in a session of its own, which the flow can
+restart from the routed database, with a first detailed route that has no
+work (one pass, ``-droute_end_iter 0``) ahead of the repairs. Note that
+``-droute_end_iter`` stays set for later calls, so the second call gives
+its own.
+
+Runs of the stage on the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run takes about 15 minutes before its repairs: the router's first
+call reads the routed top, finds access points and makes one pass over the
+whole die (16 markers, where the route stage had left 6), and the
+extraction follows. The first runs stopped on faults of the stage itself
+and one of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stopped at
+     - Change
+   * - 1
+     - ``all_fanout``, which the installed build lacks
+     - the collector's flops are found from timing paths through the last
+       tiles' result pins
+   * - 2
+     - the legaliser's overlap check: the slow clock net's driver was
+       resized before the cells were recorded, so it stayed held and
+       overlapped a neighbour (found again in a session of its own on the
+       stage's parasitics, without the router)
+     - the cells are recorded before any change
+   * - 3
+     - ``DRT-1231`` (the scan enable pin of
+       ``u_feeder_1/u_weights/g_entry[1].bitmap[88]`` without an access
+       point) at the start of the router's third pass, 38 minutes in
+     - a pin without an access point has its net routed again
+   * - 4
+     - the same pin in the same pass; stopped by hand, since routing its net
+       again repeats the same passes
+     - new cells keep one site clear on each side
+   * - 5
+     - the same pin in the same pass, with 150 markers after the second pass
+       instead of 694; stopped by hand
+     - the scan enable nets are held during the repairs
+   * - 6
+     - stopped by hand once a session of its own showed that the pin's net
+       (``net15217``) comes from the route stage, not from these repairs
+     - the router's passes are stepped by hand (``-single_step_dr``), and
+       the third is left out
+   * - 7
+     - ran through (this build)
+     -
+
+The router's third pass shifts its route boxes by five cells. There one
+box edge cuts the flop's scan enable pin with all its access points outside
+the box, and the router stops (``DRT-1231``), although the pin's net was
+neither changed nor rerouted: in its first three passes the router also
+takes in the nets whose wires cross each box. The route stage's own router
+passed the same offset, with access points found in its own session. The
+stage now steps through the router's schedule by hand, leaves out that pass
+and the passes that rip up everything, and would skip a later pass that
+stops the same way (none did).
+
+What the stage did on this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own extraction of the routed top before the repairs read setup
+-30.9 ps at SS (``scan_out[15]``, which the flow's SDC still times; -16.9 ps
+on the functional paths) and hold -26.3 ps at FF, with 672 endpoints below
+zero, 925 below 4 ps and 4,007 below 10 ps. The slow clock net
+(``clk_leaf_888``, 79.2 ps of slew at its flops at SS) got a BUFx16f
+driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slew
+     - 21 violations: 8 buffers on 20 nets, 1 cell resized
+   * - Setup at SS, 8 ps margin
+     - 39 endpoints: 17 cells resized (15 to a faster threshold), 1 load
+       split, 1 pin swap; 2 left, both scan outputs
+   * - Hold at FF, 6 ps margin (17 ps of uncertainty on 220 collector
+       flops)
+     - 1,453 endpoints, 1,267 hold buffers
+   * - Cells and nets
+     - 1,293 new or resized cells; 2,594 nets routed again, 16 of them from
+       the router's markers and 1 clock net
+   * - Detailed route, 39 stepped passes
+     - 1,712 markers after the first pass, 150 after the second, 46 after
+       the third; 20 after the last, 10 of them at the ``hclk`` port's root
+       buffers and 10 at the same tile edges as before
+   * - Stage time
+     - about 50 minutes, 28 GB at 12 threads
+
+The router's first call, before any repair, already found 16 markers where
+the route stage had left 6: ten M1 and M2 spacings with ``VDD`` at the
+``hclk`` port's root buffers (``hclk``, ``clknet_0_hclk``), which the route
+stage's router did not report. Routing those nets again left them in place.
+Their cause has not been traced.
+
+The flow's final report on the repaired top read setup -17.8 ps at SS on
+the functional paths (-34.0 ps on ``scan_out``, untimed for setup in
+sign-off's functional mode) and hold -5.9 ps at FF.
+
+Sign-off
+--------
+
+``signoff run -j 12 signoff/taa_array.toml --record`` on this build (flow of
+commit ``b009794``) was still running when this record was first written;
+its results so far, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-route-6``
+     - This build
+   * - Setup at SS
+     - -16.9 ps on 25 endpoints
+     - -17.8 ps on 5 endpoints (the weight port's skid read pointer into
+       the write buffers' data), 64.4 ps in all
+   * - Hold at FF
+     - -17.2 ps on 93 endpoints; -10.0 ps at TT on 7, -4.6 ps at SS on 2
+     - -5.9 ps on 2 scan inputs in the activation distributor, 7.5 ps in
+       all; TT and SS pass
+   * - Slew (electrical)
+     - 6 pins over at SS, worst 339 ps
+     - passes
+   * - Clock slew (clocks)
+     - 74.3 ps at TT on 3 flops of one leaf net
+     - passes
+   * - Routing
+     - 6 markers at tile edges
+     - not judged: the check's router was killed for memory (``openroad``
+       exited with -9) while the own timing checks ran beside it
+   * - Parasitics, LVS, IR drop, power, size, bench, coverage, mutants,
+       gate-level simulation, equivalence, structure, crossings
+     - pass
+     - pass
+
+Both the electrical and the clocks check ended FAIL in this run only
+because the pending list still held their rows, under which nothing fails
+any more; the rows are removed.
+
+What is open
+------------
+
+- Setup on the write buffers' data nets, which the second route made
+  longer in the west strip, and two scan inputs' hold.
+- The routing markers, and sign-off's routing check, which must run again.
+- The block clock skew and the SRAM rule, which need a new tree and a new
+  placement; neither was attempted in this build.
+- The tile's own repair after routing still routes the whole tile again;
+  the stepped method has not been tried there.
