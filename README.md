@@ -13,17 +13,19 @@ feeders, the result collector and an AHB-Lite register block on its own
 The block is **not signed off**. The tile is: its full `signoff run` on the
 routed tile ends `SIGNOFF PASS taa_tile: 27 passed` (commit `c87fd6b`), and
 the scan shift simulation passes on all four chains of the routed netlist.
-The top was last built from placement in `runs/top-route-6.rst`, and its
-full `signoff run` ends `SIGNOFF OPEN taa_array (not signed off): 25
-passed; open: routing, slack, clocks, electrical`. The top's own cells
-(42,310) are under the size limit, DRC finds no judged marker, LVS and
-parasitics pass, and the final netlist is proved equal to the RTL. Setup
-misses by 16.9 ps at SS on 25 endpoints inside the top, hold by 17.2 ps at
-FF on 93 endpoints (59 from input ports into the skid buffers, 34 scan
-inputs), 6 pins are over the slew limit, 3 flops of one leaf clock net are
-over the clock slew limit, and routing has 6 markers at tile edges. Every
-miss is in `signoff/pending`. The top's placed timing is within the bar
-(`make top-placed-timing`: -14.7 ps against -50 ps).
+The top's last build (`runs/top-route-7.rst`) keeps the routed top of
+`runs/top-route-6.rst` and runs the finish with the new repair after
+routing, which extracts the routed top, repairs it and routes again only
+the nets that it touched. Its full `signoff run` was still running when
+this was written. So far slew, clock slew, parasitics, LVS, IR drop and
+the function checks pass. Setup misses by 17.8 ps at SS on 5 endpoints
+(the weight port's skid read pointer into the write buffers), hold by
+5.9 ps at FF on 2 scan inputs, and sign-off's routing check was killed for
+memory and must run again. The router left 20 markers. The previous build's
+full run ended `SIGNOFF OPEN taa_array (not signed off): 25 passed; open:
+routing, slack, clocks, electrical`. Every miss is in `signoff/pending`.
+The top's placed timing is within the bar (`make top-placed-timing`:
+-14.7 ps against -50 ps).
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
