@@ -165,3 +165,14 @@ column.
      - 0
      - 6 (router and sign-off); DRC deck 0
      - 42,310 own cells (synthesis), 9,195 um2
+   * - ``top-route-7``
+     - top, finish again on the routed top of ``top-route-6`` with the
+       repair after routing as its first step
+     - GDS and full sign-off
+     - -17.8
+     - -64
+     - -5.9
+     - 0
+     - 20 (router); sign-off's routing check killed for memory, run again
+       on its own; DRC deck 0
+     - 42,310 own cells (synthesis), 9,289 um2

@@ -167,8 +167,17 @@ Sign-off
 --------
 
 ``signoff run -j 12 signoff/taa_array.toml --record`` on this build (flow of
-commit ``b009794``) was still running when this record was first written;
-its results so far, from its log:
+commit ``b009794``), which wrote its figures to ``runs/signoff.csv``::
+
+  SIGNOFF FAIL taa_array (not signed off): 25 passed; failed: clocks,
+  electrical; open: routing, slack; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+The clocks and the electrical check failed only on their pending rows,
+under which nothing fails any more; every other item of both passes, and
+the rows are removed. With the pending list as it now stands, the same
+figures give ``SIGNOFF OPEN`` with routing and slack open; no second full
+run was made to show it.
 
 .. list-table::
    :header-rows: 1
@@ -178,30 +187,56 @@ its results so far, from its log:
      - This build
    * - Setup at SS
      - -16.9 ps on 25 endpoints
-     - -17.8 ps on 5 endpoints (the weight port's skid read pointer into
-       the write buffers' data), 64.4 ps in all
+     - -17.8 ps on 5 endpoints, 64.4 ps in all: the weight port's skid read
+       pointer into the write buffers' data
+       (``u_wt_fill/g_dest[0].stored_data[49]``); TT +134 ps, FF +203 ps
    * - Hold at FF
-     - -17.2 ps on 93 endpoints; -10.0 ps at TT on 7, -4.6 ps at SS on 2
-     - -5.9 ps on 2 scan inputs in the activation distributor, 7.5 ps in
-       all; TT and SS pass
-   * - Slew (electrical)
-     - 6 pins over at SS, worst 339 ps
-     - passes
-   * - Clock slew (clocks)
-     - 74.3 ps at TT on 3 flops of one leaf net
-     - passes
+     - -17.2 ps on 93 endpoints
+     - -5.9 ps on 2 endpoints, 7.5 ps in all: one scan input of the
+       activation distributor's entry 0, fed from entry 1
+       (``g_entry[0].stored_data[182]``)
+   * - Hold at TT and SS
+     - -10.0 ps on 7 (TT), -4.6 ps on 2 (SS)
+     - pass, +0.7 ps (TT) and +9.4 ps (SS), on the same scan input
+   * - Slew at SS
+     - 6 pins over, worst 339 ps
+     - none over, worst 314.8 ps
+   * - Clock slew at TT
+     - 74.3 ps on 3 flops of one leaf net
+     - 40.8 ps at worst (limit 60 ps)
+   * - Port skew at SS
+     - 31.7 ps
+     - 31.3 ps, passes
    * - Routing
      - 6 markers at tile edges
-     - not judged: the check's router was killed for memory (``openroad``
-       exited with -9) while the own timing checks ran beside it
-   * - Parasitics, LVS, IR drop, power, size, bench, coverage, mutants,
-       gate-level simulation, equivalence, structure, crossings
+     - not judged in this run: the check's router was killed for memory
+       (``openroad`` exited with -9) while the own timing checks ran beside
+       it; the detailed router left 20 markers
+   * - DRC (258 rules), LVS, parasitics
      - pass
+     - pass, no judged DRC marker
+   * - Static IR drop
+     - 1.40% VDD, 1.41% VSS
+     - 1.40% VDD, 1.41% VSS
+   * - Power at TT, workload
+     - 342.4 mW
+     - 342.6 mW
+   * - Size, bench, coverage, mutants, gate-level simulation, equivalence,
+       structure, crossings
      - pass
+     - pass; 42,310 own cells, cell area 9,288.5 um2; lines 99.7%,
+       branches 99.7%; mutants 93.3% and 85.0%
 
-Both the electrical and the clocks check ended FAIL in this run only
-because the pending list still held their rows, under which nothing fails
-any more; the rows are removed.
+The last hold miss sits on the leaf net whose driver the stage enlarged:
+its flops in entry 1 now launch earlier relative to entry 0, and the net
+was routed again after the hold repair had timed it with its old wires.
+The setup misses are on the nets from the weight port's skid read pointer
+to the eight write buffers, which the second route made longer among the
+new hold buffers of the west strip.
+
+``make scan-flush-top`` passes on all 24 chains of the final netlist,
+``make top-check`` passes but for the listed SRAM rule (SLVT 7.5% of the
+top's cells), and ``make xcheck`` passes.
 
 What is open
 ------------

@@ -16,16 +16,17 @@ the scan shift simulation passes on all four chains of the routed netlist.
 The top's last build (`runs/top-route-7.rst`) keeps the routed top of
 `runs/top-route-6.rst` and runs the finish with the new repair after
 routing, which extracts the routed top, repairs it and routes again only
-the nets that it touched. Its full `signoff run` was still running when
-this was written. So far slew, clock slew, parasitics, LVS, IR drop and
-the function checks pass. Setup misses by 17.8 ps at SS on 5 endpoints
-(the weight port's skid read pointer into the write buffers), hold by
-5.9 ps at FF on 2 scan inputs, and sign-off's routing check was killed for
-memory and must run again. The router left 20 markers. The previous build's
-full run ended `SIGNOFF OPEN taa_array (not signed off): 25 passed; open:
-routing, slack, clocks, electrical`. Every miss is in `signoff/pending`.
-The top's placed timing is within the bar (`make top-placed-timing`:
--14.7 ps against -50 ps).
+the nets that it touched. Its full `signoff run` ends `SIGNOFF FAIL
+taa_array (not signed off): 25 passed; failed: clocks, electrical; open:
+routing, slack`. The clocks and electrical checks failed only on their
+pending rows, because slew and clock slew now pass; the rows are removed.
+DRC, LVS, parasitics, IR drop, size and the function checks pass. Setup
+misses by 17.8 ps at SS on 5 endpoints (the weight port's skid read pointer
+into the write buffers) and hold by 5.9 ps at FF on 2 endpoints (was 93).
+Sign-off's routing check was killed for memory in that run and was run
+again on its own (see the record); the router left 20 markers. Every miss
+is in `signoff/pending`. The top's placed timing is within the bar (`make
+top-placed-timing`: -14.7 ps against -50 ps).
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
@@ -36,14 +37,16 @@ test.
 Figures come from the runs recorded in `runs/`. The tile's come from its
 full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
 commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
-from the build of `runs/top-route-6.rst` (RTL of commit `5f7c29b`, flow of
-commit `5c8a95f`) and its full sign-off run, whose figures are recorded in
-`runs/signoff.csv`. Timing is with propagated clocks on extracted wires, 5%
-OCV and the specification's uncertainty. CI passed on commit `5c8a95f`
-(`ci: 12 passed, 0 failed`, 47 minutes, from a fresh clone with an empty
-HOME); in its own placement, made with eight threads on the placed tile's
-views, the top's own paths reach -20.7 ps. The commits after it change only
-documents and records.
+from the build of `runs/top-route-7.rst` (RTL of commit `5f7c29b`, flow of
+commit `b009794`) and its full sign-off run, whose figures are recorded in
+`runs/signoff.csv`, except where a row names `runs/top-route-6.rst`. Timing is with propagated clocks on extracted wires, 5%
+OCV and the specification's uncertainty. CI now runs its steps in three groups side by side. It was tried in two
+parts, each in a fresh clone with an empty HOME: the flow and checks groups
+on commit `5b52477` (`ci: 12 passed, 0 failed`, 1,984 s, with the top's
+finish running beside them), and the bench group on commit `b85e62d`
+(`ci: 1 passed, 0 failed`, 779 s). `bash .ci/run` has not yet run as a
+whole. In CI's own placement, made with eight threads on the placed tile's
+views, the top's own paths reach -20.7 ps.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -55,20 +58,20 @@ documents and records.
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
-| Compute clock, top, SS | 1.0 GHz | setup -16.9 ps on 25 endpoints (activation read selects into feeder 0, the weight port's skid read pointer into the write buffers); scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
-| Hold, top, FF | 0 ps | -17.2 ps on 93 endpoints: 59 from input ports into the skid buffers, 34 scan inputs; flat through the tiles, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +4.6 ps | top sign-off run, `make flat-timing`, listed as open |
+| Compute clock, top, SS | 1.0 GHz | setup -17.8 ps on 5 endpoints (the weight port's skid read pointer into the write buffers' data), +134 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run of `runs/top-route-7.rst`, listed as open; `make scan-outputs` |
+| Hold, top, FF | 0 ps | -5.9 ps on 2 endpoints (one scan input of the activation distributor), TT +0.7 ps and SS +9.4 ps; flat through the tiles on `runs/top-route-6.rst`: every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +4.6 ps | top sign-off run of `runs/top-route-7.rst`, listed as open; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
 | SLVT share | at most 25% per level | tile 21.8%, top 10.8% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
 | Block clock, root to flop | at most 595 ps, skew 100 ps | latest 514.5 ps at SS over all 124,345 registers through the tiles, skew 109.5 ps (fails); the top's own flops at 477.2 ps mean with 76.8 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 74.3 ps at TT on 3 flops of one leaf net (fails); port skew 31.7 ps against 50 ps | top sign-off run, listed as open |
+| Clock slew at the top's flops | at most 60 ps | 40.8 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run of `runs/top-route-7.rst` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
-| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.4 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
+| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run of `runs/top-route-7.rst` |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
 | Models against flat timing | within 15 ps | on the routed top, 26,120 pin checks a session, all within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains of 124,429 flops through all 16 tiles pass on the final netlist of `runs/top-route-6.rst` | `make scan-flush` |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of `runs/top-route-7.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -93,8 +96,9 @@ Closed in this state of the repository:
   carry the top's derates in their checks and an earliest clock-to-output
   arc (`flow/taa_tile/model_arcs.tcl`, review finding R4).
 - The top's full sign-off runs on the routed top (`runs/top-route-2.rst`,
-  `runs/top-route-3.rst`, `runs/top-route-5.rst`, `runs/top-route-6.rst`),
-  the last with its figures recorded in `runs/signoff.csv`.
+  `runs/top-route-3.rst`, `runs/top-route-5.rst`, `runs/top-route-6.rst`,
+  `runs/top-route-7.rst`), the last with its figures recorded in
+  `runs/signoff.csv`.
 - The top's placed timing: a setup repair on the placement
   (`flow/taa_array/place_repair.tcl`) takes the top's own paths from
   -54.7 ps to -14.7 ps at SS with ideal clocks, against the bar of -50 ps.
@@ -106,9 +110,9 @@ Closed in this state of the repository:
 - On the top's last build: DRC without a judged marker on the deck's 456
   sampled windows, the GDS holding every wire of the database, the final
   netlist proved equal to the RTL and to the synthesized netlist, structure,
-  crossings, LVS, parasitics, IR drop (1.41%), power, port skew, bench,
-  coverage, mutants and gate-level simulation passing
-  (`runs/top-route-6.rst`).
+  crossings, LVS, parasitics, IR drop (1.41%), power, port skew, slew,
+  clock slew, bench, coverage, mutants and gate-level simulation passing
+  (`runs/top-route-7.rst`).
 - Parasitics of the 5,640 chain hops between abutted tiles: the finish
   draws each hop a wire within its pins (`flow/taa_array/abutment.tcl`),
   and sign-off's parasitics check now passes.
@@ -127,32 +131,28 @@ Closed in this state of the repository:
 
 Open, with the items that `signoff/pending` lists:
 
-- **Top timing** (`runs/top-route-6.rst`). Setup misses by 16.9 ps at SS
-  on 25 endpoints: the activation distributor's read selects into feeder
-  0's chain data and the weight port's skid read pointer into the eight
-  write buffers. Hold misses by 17.2 ps at FF on 93 endpoints: 59 paths from
-  the activation and weight ports into the skid buffers' flops, whose
-  routed clock arrives later than global route estimated (+4.6 ps there),
-  and 34 scan inputs. 6 pins are over the slew limit at SS, worst 339 ps.
-- **Clock slew.** One leaf net in the activation distributor is routed
-  around the crowded west strip, and 3 of its flops see 74.3 ps of clock
-  slew at TT against 60 ps.
-- **Repair after routing.** `flow/taa_array/eco.tcl` repairs the extracted
-  routed top (it mended all 925 hold endpoints under 4 ps with 666 buffers,
-  and the slew and setup misses but three scan outputs), but no detailed
-  route of its changes alone has worked: afresh, the router routed every
-  net again (704,000 violations early in its first pass); in the route
-  stage's session it ended its first pass at 190,119 violations and
-  stopped on the 312 clock nets that the stage renames. It is not part of
-  the flow (`runs/top-route-6.rst`).
-- **Routing.** Three M6 shorts with the tiles' obstruction and three M2
-  spacings remain, all at tile edges (tiles 2_0 and 2_3).
-- **Own timing checks** (`make own-timing` on the build of
-  `runs/top-route-6.rst`). Flat timing through the tiles gives the same
-  misses as sign-off (setup -16.9 ps at SS, hold -17.2 ps at FF) and holds
-  every hop; the hop from tile 3_3 into the collector keeps only 4.6 ps at
-  FF. The models now agree with flat timing within 15 ps on every pin
-  check (R4).
+- **Top timing** (`runs/top-route-7.rst`). Setup misses by 17.8 ps at SS
+  on 5 endpoints, from the weight port's skid read pointer into the write
+  buffers' data, whose nets the repair's second route made longer in the
+  crowded west strip. Hold misses by 5.9 ps at FF on one scan input of the
+  activation distributor, behind the leaf clock net whose driver the repair
+  enlarged and which it routed again after timing it.
+- **Repair after routing.** `flow/taa_array/eco.tcl` is now the finish's
+  first step and routes again only what it changed (2,594 of about 65,000
+  nets on the last build). Its router's third pass is left out, because it
+  stopped every full run on one scan enable pin (`DRT-1231`). The tile's
+  own repair after routing still routes the whole tile again.
+- **Routing.** The router left 20 markers: six M6 shorts with the tiles'
+  obstruction and four M2 spacings at the edges of tiles 2_0 and 2_3, as
+  before, and ten M1 and M2 spacings with VDD at the `hclk` port's root
+  buffers, which the router reports in a fresh session and which routing
+  those nets again did not clear.
+- **Own timing checks.** The last full run is on the build of
+  `runs/top-route-6.rst`: flat timing through the tiles gave sign-off's
+  figures, held every hop (the hop from tile 3_3 into the collector by only
+  4.6 ps at FF), and the models agreed with flat timing within 15 ps on
+  every pin check (R4). Their run on `runs/top-route-7.rst` is in that
+  record.
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
   clock arrives by 514.5 ps at SS with 109.5 ps of skew against 100 ps
   (`make clock-tree`); sign-off gives 76.8 ps over the top's own flops.
