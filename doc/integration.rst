@@ -4,7 +4,8 @@ Ageratum-TAA integration notes
 .. Figures from runs name their run record. When a newer build is recorded,
    point these two names at it and update the figures in the tables.
 
-.. |top-run| replace:: ``runs/top-route-6.rst``
+.. |top-run| replace:: ``runs/top-route-7.rst``
+.. |prev-run| replace:: ``runs/top-route-6.rst``
 .. |tile-run| replace:: ``runs/tile-route-2.rst``
 
 ``taa_array`` is a sparse ternary-weight adder array for LLM inference, built
@@ -22,8 +23,7 @@ What the ports and registers do is in the interface document, and how the
 block works inside is in the specification.
 
 The tile is signed off (|tile-run|). The block is not signed off yet. Its
-last full sign-off run ended ``SIGNOFF OPEN``, with routing, slack, clocks
-and electrical open (|top-run|), and the open items at the end say what that
+last full sign-off run left setup, hold and routing open (|top-run|), and the open items at the end say what that
 means for the chip. Every figure that comes from a run names its run record.
 
 .. figure:: ../runs/taa_array_routed.png
@@ -306,7 +306,7 @@ power check and stand in ``runs/signoff.csv``.
      - Value
      - Run
    * - block, estimate
-     - 342.4 mW
+     - 342.6 mW
      - |top-run|
    * - of which the eight SRAMs, assumed
      - 20 mW (2.5 mW each)
@@ -316,7 +316,7 @@ power check and stand in ``runs/signoff.csv``.
      - |tile-run|
    * - 48 blocks, estimate
      - about 16.4 W
-     - 48 x 342.4 mW
+     - 48 x 342.6 mW
 
 The block's figure is an estimate because it counts each SRAM at 2.5 mW and
 the SRAMs have a typical model only.
@@ -361,7 +361,7 @@ document (|top-run|).
      - 51 ps
      - 41 ps
 
-The ``clk`` port registers lie within 31.7 ps of their mean at SS, against
+The ``clk`` port registers lie within 31.3 ps of their mean at SS, against
 50 ps in sign-off (|top-run|). The chip's tree should clock the chip's own
 flops on these ports at the block's mean arrival, at every corner. A chip
 flop that launches into the block later than the mean takes the difference
@@ -562,7 +562,7 @@ block is timed with. A chip that times with other derates needs the models
 written again with its factors (``fix_model_arcs`` in
 ``flow/taa_tile/views.tcl``). The models
 expect a clock slew of 20 ps at the tile's ``clk`` pin, and their data slew
-axis reaches 640 ps. On the routed block of |top-run|, all 26,120 pin checks
+axis reaches 640 ps. On the routed block of |prev-run|, all 26,120 pin checks
 of each session lie within 15 ps of flat timing, from -9.2 to +7.6 ps at SS
 and from -12.3 to +14.2 ps at FF, in both modes.
 
@@ -576,41 +576,29 @@ Open items and estimates
      - Figure
      - Run
    * - the block is not signed off
-     - ``SIGNOFF OPEN``, with routing, slack, clocks and electrical open
-     - |top-run|
-   * - hold at the input ports, FF
-     - 59 paths from ``act_*`` and ``wt_*`` into the skid buffers miss, by
-       up to 17.2 ps (``wt_dest[0]``) and 7.3 ps on ``act_data``. Until this
-       is mended, the neighbours must hold these inputs 17.2 ps past the
-       mean arrival.
-     - |top-run|
-   * - hold at the scan inputs, FF
-     - -9.2 ps on 34 scan inputs
-     - |top-run|
-   * - hold elsewhere
-     - -10.0 ps at TT on 7 endpoints, -4.6 ps at SS on 2
+     - the full run's verdict lists routing and slack open; its clocks and
+       electrical failures were stale pending rows
      - |top-run|
    * - setup inside the block, SS
-     - -16.9 ps on 25 endpoints (activation read selects into feeder 0,
-       the weight port's skid read pointer into the write buffers)
+     - -17.8 ps on 5 endpoints (the weight port's skid read pointer into
+       the write buffers' data)
      - |top-run|
-   * - slew, SS
-     - 6 pins over the 320 ps limit, worst 339 ps
-     - |top-run|
-   * - clock slew, TT
-     - 74.3 ps against 60 ps on 3 flops of one leaf net
+   * - hold inside the block, FF
+     - -5.9 ps on 2 endpoints (one scan input of the activation
+       distributor); TT and SS pass. The input ports' hold paths pass.
      - |top-run|
    * - block clock skew
      - 109.5 ps against 100 ps over all 124,345 registers, latest arrival
        514.5 ps at SS against 595 ps (``make clock-tree``)
-     - |top-run|
+     - |prev-run|
    * - routing
-     - 6 markers at tile edges: three M6 shorts with the tiles' obstruction
-       and three M2 spacings
+     - 20 markers left by the router: six M6 shorts with the tiles'
+       obstruction and four M2 spacings at tile edges, ten M1 and M2
+       spacings at the ``hclk`` root buffers
      - |top-run|
    * - hold of the hops into the collector, FF
-     - holds by only 4.6 ps (tile 3_3)
-     - |top-run|
+     - holds by only 4.6 ps (tile 3_3) in flat timing
+     - |prev-run|
    * - hold margin inside the tile, FF
      - 111 endpoints in func and 71 in shift hold by only 3 to 6 ps, below
        the flow's 6 ps repair margin
@@ -631,7 +619,7 @@ Open items and estimates
      - Rests on
      - Run
    * - power at TT on the workload
-     - 342.4 mW
+     - 342.6 mW
      - 2.5 mW for each SRAM, typical-only SRAM model
      - |top-run|
    * - static IR drop at the top
