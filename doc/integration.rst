@@ -5,7 +5,6 @@ Ageratum-TAA integration notes
    point these two names at it and update the figures in the tables.
 
 .. |top-run| replace:: ``runs/top-route-7.rst``
-.. |prev-run| replace:: ``runs/top-route-6.rst``
 .. |tile-run| replace:: ``runs/tile-route-2.rst``
 
 ``taa_array`` is a sparse ternary-weight adder array for LLM inference, built
@@ -562,7 +561,7 @@ block is timed with. A chip that times with other derates needs the models
 written again with its factors (``fix_model_arcs`` in
 ``flow/taa_tile/views.tcl``). The models
 expect a clock slew of 20 ps at the tile's ``clk`` pin, and their data slew
-axis reaches 640 ps. On the routed block of |prev-run|, all 26,120 pin checks
+axis reaches 640 ps. On the routed block of |top-run|, all pin checks
 of each session lie within 15 ps of flat timing, from -9.2 to +7.6 ps at SS
 and from -12.3 to +14.2 ps at FF, in both modes.
 
@@ -588,17 +587,17 @@ Open items and estimates
        distributor); TT and SS pass. The input ports' hold paths pass.
      - |top-run|
    * - block clock skew
-     - 109.5 ps against 100 ps over all 124,345 registers, latest arrival
-       514.5 ps at SS against 595 ps (``make clock-tree``)
-     - |prev-run|
+     - 100.2 ps against 100 ps over all 124,345 registers, latest arrival
+       505.2 ps at SS against 595 ps (``make clock-tree``)
+     - |top-run|
    * - routing
-     - 20 markers left by the router: six M6 shorts with the tiles'
-       obstruction and four M2 spacings at tile edges, ten M1 and M2
-       spacings at the ``hclk`` root buffers
+     - 4 markers in sign-off's check, where the top's router meets the
+       edges of tiles 2_0 and 2_3 (three M6 shorts with the tiles'
+       obstruction, one M2 spacing)
      - |top-run|
    * - hold of the hops into the collector, FF
-     - holds by only 4.6 ps (tile 3_3) in flat timing
-     - |prev-run|
+     - holds by 9.5 ps (tile 3_3) in flat timing
+     - |top-run|
    * - hold margin inside the tile, FF
      - 111 endpoints in func and 71 in shift hold by only 3 to 6 ps, below
        the flow's 6 ps repair margin

@@ -209,9 +209,10 @@ run was made to show it.
      - 31.3 ps, passes
    * - Routing
      - 6 markers at tile edges
-     - not judged in this run: the check's router was killed for memory
-       (``openroad`` exited with -9) while the own timing checks ran beside
-       it; the detailed router left 20 markers
+     - 4 markers at tile edges (three M6 shorts, one M2 spacing), from the
+       check run again on its own; in the full run the check's router was
+       killed for memory (``openroad`` exited with -9) while the own timing
+       checks ran beside it
    * - DRC (258 rules), LVS, parasitics
      - pass
      - pass, no judged DRC marker
@@ -238,13 +239,43 @@ new hold buffers of the west strip.
 ``make top-check`` passes but for the listed SRAM rule (SLVT 7.5% of the
 top's cells), and ``make xcheck`` passes.
 
+The routing check was run again alone,
+``signoff run -j 12 signoff/taa_array.toml --only routing --out
+build/signoff/routing7``, and found 4 markers where the top's router meets
+the tiles' edges: M6 shorts with the tiles' obstruction on
+``link_act_data[2357]`` (twice, west edge of tile 2_0) and
+``chain_res_valid[2]`` (east edge of tile 2_3), and one M2 spacing beside
+tile 2_3. It does not find the ten markers at the ``hclk`` root buffers
+that the detailed router reported in its fresh session.
+
+Own checks
+----------
+
+``make own-timing TIMING_THREADS=4`` on this build, on sign-off's netlists
+and parasitics (the first session ran beside sign-off and took 36 minutes):
+
+- flat timing through the tiles gives sign-off's figures (setup -17.8 ps at
+  SS, hold -5.9 ps at FF in both modes) and holds every hop. The hops into
+  the collector now hold by 9.5 ps (tile 3_3) to 19.8 ps at FF, against 4.6
+  to 19.9 ps before, from the repair's extra hold uncertainty on the
+  collector's flops;
+- the tile models against flat timing: all pin checks within 15 ps (SS
+  -9.2 to +7.6 ps, FF -12.3 to +14.2 ps), so R4 passes on this build;
+- the clock tree: all 124,345 registers reached by 505.2 ps at SS, skew
+  100.2 ps against 100 ps (fails by 0.2 ps; 109.5 ps before). The latest
+  arrival fell by 9.3 ps, and the only clock net that the repair changed
+  is the slow leaf net, whose driver it enlarged; which registers set the
+  latest arrival before was not traced;
+- the cell mix: 10.6% SLVT at the top, 21.8% in the tile;
+- the scan inputs' and the scan outputs' proofs pass.
+
 What is open
 ------------
 
 - Setup on the write buffers' data nets, which the second route made
   longer in the west strip, and two scan inputs' hold.
-- The routing markers, and sign-off's routing check, which must run again.
-- The block clock skew and the SRAM rule, which need a new tree and a new
-  placement; neither was attempted in this build.
+- The 4 routing markers at tile edges.
+- The block clock skew (0.2 ps over) and the SRAM rule; neither was
+  attempted in this build.
 - The tile's own repair after routing still routes the whole tile again;
   the stepped method has not been tried there.

@@ -23,8 +23,8 @@ pending rows, because slew and clock slew now pass; the rows are removed.
 DRC, LVS, parasitics, IR drop, size and the function checks pass. Setup
 misses by 17.8 ps at SS on 5 endpoints (the weight port's skid read pointer
 into the write buffers) and hold by 5.9 ps at FF on 2 endpoints (was 93).
-Sign-off's routing check was killed for memory in that run and was run
-again on its own (see the record); the router left 20 markers. Every miss
+Sign-off's routing check, killed for memory in that run and run again on
+its own, finds 4 markers where the top's router meets the tiles' edges. Every miss
 is in `signoff/pending`. The top's placed timing is within the bar (`make
 top-placed-timing`: -14.7 ps against -50 ps).
 
@@ -39,7 +39,7 @@ full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
 commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
 from the build of `runs/top-route-7.rst` (RTL of commit `5f7c29b`, flow of
 commit `b009794`) and its full sign-off run, whose figures are recorded in
-`runs/signoff.csv`, except where a row names `runs/top-route-6.rst`. Timing is with propagated clocks on extracted wires, 5%
+`runs/signoff.csv`, and from `make own-timing` on the same build. Timing is with propagated clocks on extracted wires, 5%
 OCV and the specification's uncertainty. CI now runs its steps in three groups side by side. It was tried in two
 parts, each in a fresh clone with an empty HOME: the flow and checks groups
 on commit `5b52477` (`ci: 12 passed, 0 failed`, 1,984 s, with the top's
@@ -58,19 +58,19 @@ views, the top's own paths reach -20.7 ps.
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
-| Compute clock, top, SS | 1.0 GHz | setup -17.8 ps on 5 endpoints (the weight port's skid read pointer into the write buffers' data), +134 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run of `runs/top-route-7.rst`, listed as open; `make scan-outputs` |
-| Hold, top, FF | 0 ps | -5.9 ps on 2 endpoints (one scan input of the activation distributor), TT +0.7 ps and SS +9.4 ps; flat through the tiles on `runs/top-route-6.rst`: every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +4.6 ps | top sign-off run of `runs/top-route-7.rst`, listed as open; `make flat-timing` |
+| Compute clock, top, SS | 1.0 GHz | setup -17.8 ps on 5 endpoints (the weight port's skid read pointer into the write buffers' data), +134 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
+| Hold, top, FF | 0 ps | -5.9 ps on 2 endpoints (one scan input of the activation distributor), TT +0.7 ps and SS +9.4 ps; flat through the tiles, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +9.5 ps | top sign-off run, listed as open; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8%, top 10.8% (routed) | `make cell-mix` |
+| SLVT share | at most 25% per level | tile 21.8%, top 10.6% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 514.5 ps at SS over all 124,345 registers through the tiles, skew 109.5 ps (fails); the top's own flops at 477.2 ps mean with 76.8 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 40.8 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run of `runs/top-route-7.rst` |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 505.2 ps at SS over all 124,345 registers through the tiles, skew 100.2 ps (fails by 0.2 ps); the top's own flops at 477.1 ps mean with 67.4 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
+| Clock slew at the top's flops | at most 60 ps | 40.8 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
-| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run of `runs/top-route-7.rst` |
+| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | on the routed top, 26,120 pin checks a session, all within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
+| Models against flat timing | within 15 ps | on the routed top, every pin check within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
 | Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of `runs/top-route-7.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
@@ -142,20 +142,17 @@ Open, with the items that `signoff/pending` lists:
   nets on the last build). Its router's third pass is left out, because it
   stopped every full run on one scan enable pin (`DRT-1231`). The tile's
   own repair after routing still routes the whole tile again.
-- **Routing.** The router left 20 markers: six M6 shorts with the tiles'
-  obstruction and four M2 spacings at the edges of tiles 2_0 and 2_3, as
-  before, and ten M1 and M2 spacings with VDD at the `hclk` port's root
-  buffers, which the router reports in a fresh session and which routing
-  those nets again did not clear.
-- **Own timing checks.** The last full run is on the build of
-  `runs/top-route-6.rst`: flat timing through the tiles gave sign-off's
-  figures, held every hop (the hop from tile 3_3 into the collector by only
-  4.6 ps at FF), and the models agreed with flat timing within 15 ps on
-  every pin check (R4). Their run on `runs/top-route-7.rst` is in that
-  record.
+- **Routing.** Sign-off finds three M6 shorts with the tiles' obstruction
+  and one M2 spacing, where the top's router meets the edges of tiles 2_0
+  and 2_3 (run again on its own, `runs/top-route-7.rst`).
+- **Own timing checks** (`make own-timing` on the build of
+  `runs/top-route-7.rst`). Flat timing through the tiles gives sign-off's
+  misses and holds every hop; the hop from tile 3_3 into the collector now
+  holds by 9.5 ps at FF. The models agree with flat timing within 15 ps on
+  every pin check (R4).
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
-  clock arrives by 514.5 ps at SS with 109.5 ps of skew against 100 ps
-  (`make clock-tree`); sign-off gives 76.8 ps over the top's own flops.
+  clock arrives by 505.2 ps at SS with 100.2 ps of skew against 100 ps
+  (`make clock-tree`); sign-off gives 67.4 ps over the top's own flops.
 - The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
   pin logic is centred on the far side of the pin edge (listed as
   `top_check_srams`).
