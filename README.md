@@ -153,6 +153,11 @@ Open, with the items that `signoff/pending` lists:
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
   clock arrives by 505.2 ps at SS with 100.2 ps of skew against 100 ps
   (`make clock-tree`); sign-off gives 67.4 ps over the top's own flops.
+- **Release and hand-off.** `make handoff` builds every hand-off view
+  into `build/handoff/`, and its check was seen to fail on a missing and
+  on an empty view, but the whole target has not yet run. No release has
+  been made: it needs one `make signoff` from an empty `build/`, which
+  rebuilds both levels, then `make handoff`.
 - The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
   pin logic is centred on the far side of the pin edge (listed as
   `top_check_srams`).
