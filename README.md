@@ -40,12 +40,11 @@ commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
 from the build of `runs/top-route-7.rst` (RTL of commit `5f7c29b`, flow of
 commit `b009794`) and its full sign-off run, whose figures are recorded in
 `runs/signoff.csv`, and from `make own-timing` on the same build. Timing is with propagated clocks on extracted wires, 5%
-OCV and the specification's uncertainty. CI now runs its steps in three groups side by side. It was tried in two
-parts, each in a fresh clone with an empty HOME: the flow and checks groups
-on commit `5b52477` (`ci: 12 passed, 0 failed`, 1,984 s, with the top's
-finish running beside them), and the bench group on commit `b85e62d`
-(`ci: 1 passed, 0 failed`, 779 s). `bash .ci/run` has not yet run as a
-whole. In CI's own placement, made with eight threads on the placed tile's
+OCV and the specification's uncertainty. CI now runs its steps in three groups side by side. From a fresh clone with
+an empty HOME, `bash .ci/run` passed on commit `2a5e0cf` (`ci: 13 passed,
+0 failed`, 2,082 s, about 35 minutes against 47 before; the top's mutants
+took 1,540 s beside the placements). The commits after it change only
+documents and records. In CI's own placement, made with eight threads on the placed tile's
 views, the top's own paths reach -20.7 ps.
 
 | Target | Specification | Measured | Source |
@@ -199,9 +198,8 @@ Python 3 with NumPy.
 
 Build results go to `build/`, which can be a link to a folder elsewhere. CI
 runs its steps in three groups side by side on 15 cores and keeps each
-step's log in `build/ci/`. Judged from the times of its steps run one at a
-time, it should take about 22 minutes, most of it the two placements with
-the top's mutant run beside them.
+step's log in `build/ci/`. Its last full run took about 35 minutes, most of
+it the two placements with the top's mutant run beside them.
 
 The main bench is `tb/taa_array_tb.sv` with ten runs; the crossing sweeps
 that do not fit in its twelve runs are in the second bench,
