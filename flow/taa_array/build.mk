@@ -9,7 +9,7 @@ taa_array_floorplan := flow/taa_array/floorplan.tcl flow/taa_array/layout.tcl fl
 taa_array_place     := flow/taa_array/scan.tcl flow/taa_array/place_repair.tcl
 taa_array_cts       := flow/taa_array/clock_buffers.tcl flow/taa_array/clock_trunk.tcl flow/taa_array/clock.tcl
 taa_array_route     := flow/taa_array/route_open.tcl flow/taa_array/route_guides.tcl flow/taa_array/port_buffers.tcl
-taa_array_finish    := flow/taa_array/eco.tcl flow/taa_array/final.tcl flow/taa_array/abstract.tcl flow/taa_array/names.tcl \
+taa_array_finish    := flow/taa_array/eco.tcl flow/common/eco_route.tcl flow/taa_array/final.tcl flow/taa_array/abstract.tcl flow/taa_array/names.tcl \
                        flow/taa_array/abutment.tcl
 
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call digest,taa_array,$(stage))))

@@ -102,10 +102,13 @@ export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 # collector's flops behind the last tiles take their own hold uncertainty
 # during the repair. A pin's uncertainty replaces its clock's 8 ps, so 17 ps
 # gives them 9 ps more margin than the rest. The platform's fill cells are
-# not passed to this stage, so they are named here.
+# not passed to this stage, so they are named here. Each round extracts,
+# repairs and routes again what it changed; the second mends what the first
+# round's own routing made longer.
 export TOP_ECO_SLEW_MARGIN     = 10
 export TOP_ECO_SETUP_MARGIN    = 8
 export TOP_ECO_HOLD_MARGIN     = 6
 export TOP_ECO_HOP_HOLD_UNCERTAINTY = 17
 export TOP_ECO_CLOCK_SLEW      = 50
 export TOP_ECO_FILL_CELLS      = $(FILL_CELLS)
+export TOP_ECO_ROUNDS          = 2

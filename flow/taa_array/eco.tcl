@@ -4,14 +4,14 @@
 # endpoints miss again: the routed clock reaches the skid buffers' flops
 # later than estimated, and some nets are routed longer. We extract the
 # routed top, repair slew, setup and hold on those parasitics, and route
-# again only the nets that the repairs touched.
+# again only the nets that the repairs touched. The second route makes some
+# of the repaired nets longer again, so the round runs TOP_ECO_ROUNDS times,
+# each on a new extraction.
 #
-# The detailed router keeps a net's wires only when it has seen them in an
-# earlier call of the same session. Started afresh on the repaired top, it
-# took every net for unrouted and stopped with broken nets (DRT-0206), so a
-# first call with no work in it comes before the repairs. Renaming a net
-# between the calls does the same harm, which is why every rename happens
-# first.
+# The detailed router's first call (eco_route_start) must come before the
+# repairs. Renaming a net between its calls made it take the renamed nets
+# for new ones (DRT-0206), which is why every rename happens first.
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 source $::env(PROJECT_ROOT)/flow/taa_array/names.tcl
@@ -24,9 +24,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) \
   -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 0 -output_drc $::env(REPORTS_DIR)/6_eco_start_drc.rpt
+eco_route_start $route_args $::env(REPORTS_DIR)/6_eco_start_drc.rpt
 
-# Extracted parasitics
+# Via resistances
 #
 # The extractor reads each cut layer's resistance from the technology,
 # where it is zero. These are the platform's values (its setRC.tcl), in
@@ -35,12 +35,6 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [$tech findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
-}
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_summary {when} {
@@ -59,235 +53,212 @@ proc eco_summary {when} {
   report_checks -path_delay max -group_path_count 10 -format end -scenes slow
   report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 }
-eco_summary before
 
-# Cells as routed, to tell the ones that the repairs add, resize or move
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-# Clock nets with a slow edge at their registers
+# Paths that sign-off does not time
 #
-# One leaf net of the activation distributor is routed around the west
-# strip, about 200 um for a span of 47 um, and three of its flops saw 74 ps
-# of clock slew at TT against 60 ps. Such a net gets the next larger clock
-# buffer and is routed again.
-set larger_buffer {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_reroute {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin eq ""} {
-        error "eco: no timing pin for [$iterm getName]"
-      }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  if {$worst > $::env(TOP_ECO_CLOCK_SLEW)} {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {[dict exists $larger_buffer $master]} {
-      $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
-    }
-    puts [format "eco: clock net %s, %.1f ps of slew at its registers, driver %s now %s" \
-      [$net getName] $worst $master [[$driver getMaster] getName]]
-    lappend clock_reroute $net
-  }
-}
-
-# The global router's layers as in route_open.tcl. M8 joins the range with
-# no capacity, so that M7 stays open over the tiles.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M8 1.0
-global_route -start_incremental -allow_congestion
-
-# Hold margin of the collector hops
-#
-# The hop from the last tile of each chain into the result collector held
-# by only 4.6 ps at FF in flat timing. The collector's flops on those hops
-# get extra hold uncertainty for the repair alone, which takes the margin
-# from the top's side.
-set hop_clocks {}
-foreach path [find_timing_paths -path_delay min -through [get_pins u_tile_*_3/east_res_*] \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  lappend hop_clocks [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]
-}
-set hop_clocks [lsort -unique $hop_clocks]
-if {[llength $hop_clocks] == 0} {
-  error "eco: no collector flops behind the last tiles"
-}
-set_clock_uncertainty -hold $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) $hop_clocks
-puts "eco: [llength $hop_clocks] collector flops with $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) ps of hold uncertainty"
-
-# Slew, then setup at SS, then hold at FF, each with a small margin for the
-# second route. The clock nets are the tree's.
-#
-# The scan enable nets are held too. Sign-off finds no slew miss on them,
-# and their buffer tree is the route stage's.
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || "SE" in [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-puts "eco: [llength $held_nets] clock and scan enable nets held"
 # The flow's SDC leaves scan_en and test_mode free, so that shift paths get
 # their hold repair, but sign-off holds both constant in every mode. Their
-# own paths need no hold buffers here.
+# own paths need no hold buffers here. Sign-off leaves the scan outputs
+# untimed for setup outside shift, where the interface does not define them
+# (make scan-outputs proves each to be a scan flop's output through
+# buffers). Timed here, the worst of them took every iteration of the setup
+# repair and left the write buffers' paths as they were.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-unset_clock_uncertainty -hold $hop_clocks
+set_false_path -setup -to [get_ports scan_out*]
 
-# Only new and resized cells move, so that the rest keeps its wires.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    lappend changed $inst
+# Rounds of extraction, repair and routing
+set drc_report $::env(REPORTS_DIR)/6_eco_start_drc.rpt
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+  # Extracted parasitics
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/6_eco_$round.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_$round.spef
   }
-}
-# A new cell that abuts an unchanged one can take the last access point of
-# its pin: on the first full run the router then stopped (DRT-1231) on the
-# scan enable pin of a flop beside new cells. New and resized cells keep
-# one site clear on each side.
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
+  set_propagated_clock [all_clocks]
 
-# Should the legaliser fail with the other cells held, the check names the
-# cells, and it runs again with every cell free to move. The cells that it
-# moves are routed again with the rest.
-if {[catch {detailed_placement} message]} {
-  puts "eco: legalising the new cells alone failed ($message)"
-  catch {check_placement -verbose} message
-  puts "eco: $message"
+  eco_summary "round $round, before"
+
+  # Cells as routed, to tell the ones that the repairs add, resize or move
+  set before [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 0]
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  }
+
+  # Clock nets with a slow edge at their registers
+  #
+  # One leaf net of the activation distributor is routed around the west
+  # strip, about 200 um for a span of 47 um, and three of its flops saw 74 ps
+  # of clock slew at TT against 60 ps. Such a net gets the next larger clock
+  # buffer and is routed again. A net whose driver is already the largest
+  # is left as it is.
+  set larger_buffer {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  set clock_reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+          error "eco: no timing pin for [$iterm getName]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $::env(TOP_ECO_CLOCK_SLEW)} {
+      set driver [[$net getFirstOutput] getInst]
+      set master [[$driver getMaster] getName]
+      if {[dict exists $larger_buffer $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+        lappend clock_reroute $net
+      }
+      puts [format "eco: clock net %s, %.1f ps of slew at its registers, driver %s now %s" \
+        [$net getName] $worst $master [[$driver getMaster] getName]]
     }
   }
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 0]
-    set box [$inst getBBox]
-    if {[list [$box xMin] [$box yMin]] ne [lrange [dict get $before $name] 2 3] && [lsearch -exact $changed $inst] < 0} {
+
+  # The global router's layers as in route_open.tcl. M8 joins the range with
+  # no capacity, so that M7 stays open over the tiles.
+  set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental -allow_congestion
+
+  # Hold margin of the collector hops
+  #
+  # The hop from the last tile of each chain into the result collector held
+  # by only 4.6 ps at FF in flat timing. The collector's flops on those hops
+  # get extra hold uncertainty for the repair alone, which takes the margin
+  # from the top's side.
+  set hop_clocks {}
+  foreach path [find_timing_paths -path_delay min -through [get_pins u_tile_*_3/east_res_*] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend hop_clocks [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "name == CLK"]
+  }
+  set hop_clocks [lsort -unique $hop_clocks]
+  if {[llength $hop_clocks] == 0} {
+    error "eco: no collector flops behind the last tiles"
+  }
+  set_clock_uncertainty -hold $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) $hop_clocks
+  puts "eco: [llength $hop_clocks] collector flops with $::env(TOP_ECO_HOP_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
+  # Slew, then setup at SS, then hold at FF, each with a small margin for the
+  # second route. The clock nets are the tree's.
+  #
+  # The scan enable nets are held too. Sign-off finds no slew miss on them,
+  # and their buffer tree is the route stage's.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || "SE" in [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "eco: [llength $held_nets] clock and scan enable nets held"
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  unset_clock_uncertainty -hold $hop_clocks
+
+  # Only new and resized cells move, so that the rest keeps its wires.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
       lappend changed $inst
     }
   }
-}
-check_placement
+  # A new cell that abuts an unchanged one can take the last access point of
+  # its pin: on the first full run the router then stopped (DRT-1231) on the
+  # scan enable pin of a flop beside new cells. New and resized cells keep
+  # one site clear on each side.
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
 
-# Nets to route again: those of every new, resized or moved cell, those
-# that the first call of the router left a marker on, and the slow clock
-# nets.
-set reroute [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
+  # Should the legaliser fail with the other cells held, the check names the
+  # cells, and it runs again with every cell free to move. The cells that it
+  # moves are routed again with the rest.
+  if {[catch {detailed_placement} message]} {
+    puts "eco: legalising the new cells alone failed ($message)"
+    catch {check_placement -verbose} message
+    puts "eco: $message"
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 0]
+      }
+    }
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 0]
+      set box [$inst getBBox]
+      if {[list [$box xMin] [$box yMin]] ne [lrange [dict get $before $name] 2 3] && [lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+      }
     }
   }
-}
-foreach net $clock_reroute {
-  dict set reroute [$net getName] $net
-}
-set markers 0
-set report [open $::env(REPORTS_DIR)/6_eco_start_drc.rpt]
-foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
+  check_placement
+
+  # Nets to route again: those of every new, resized or moved cell, those
+  # that the last call of the router left a marker on, and the clock nets
+  # with a new driver.
+  set reroute [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+    }
   }
-  if {$net eq "NULL"} {
-    error "eco: no net $name of the router's markers"
-  }
-  if {![$net isSpecial]} {
+  foreach net $clock_reroute {
     dict set reroute [$net getName] $net
-    incr markers
   }
-}
-close $report
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # The hclk root nets carry the tree builder's double spacing, which their
+  # buffers' pins beside the rails cannot keep. The router marks them, the
+  # deck does not, and routing them again changes nothing, so they stay.
+  set markers 0
+  set report [open $drc_report]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name of the router's markers"
+    }
+    if {![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+      dict set reroute [$net getName] $net
+      incr markers
+    }
   }
-}
-puts "eco: [llength $changed] new, resized or moved cells; [dict size $reroute] nets to route again,\
-  $markers of them from the router's markers and [llength $clock_reroute] clock nets"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  close $report
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] new, resized or moved cells; [dict size $reroute] nets to route again,\
+    $markers of them from the router's markers and [llength $clock_reroute] clock nets (round $round)"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
-# Detailed routing of the unrouted nets
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The router's own schedule, stepped by hand. Its third pass, with the
-# route boxes shifted by five cells, stopped every full run on this top
-# with DRT-1231 on the same flop's scan enable pin: the pin crosses a box
-# edge there and all its access points lie outside the box. A net with
-# wires that the router has seen is included in those early passes
-# whatever the repairs did, so the pass is left out. The passes after it
-# work only around markers, and one that stops on such a pin is skipped.
-# The rows are the router's (size, offset, maze iterations, DRC, marker
-# and fixed shape costs, marker decay, rip-up mode, guides), with its rip-up
-# modes 3 (incremental), 0 (DRC) and 2 (near DRC) and its shape and marker
-# costs of 8 and 32. Its passes that rip up everything are left out too.
-set shape 8
-set marker 32
-set passes [list \
-  [list 7 0 3 $shape 0 $shape 0.95 3 1] [list 7 -2 3 $shape $shape $shape 0.95 3 1]]
-foreach {drc mark fixed decay offsets mode} [list \
-    $shape $marker [expr {2 * $shape}] 0.95 {0 -1 -2 -3 -4 -5 -6} 0 \
-    [expr {2 * $shape}] $marker [expr {3 * $shape}] 0.95 {0 -1 -2 -3 -4} 0 \
-    [expr {2 * $shape}] $marker [expr {4 * $shape}] 0.95 {-5 -6} 0 \
-    [expr {4 * $shape}] $marker [expr {4 * $shape}] 0.95 {0 -1} 0 \
-    [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 {-2 -3 -4} 0 \
-    $shape $marker [expr {10 * $shape}] 0.95 {-5} 2 \
-    [expr {4 * $shape}] $marker [expr {10 * $shape}] 0.95 {-6} 0 \
-    [expr {8 * $shape}] [expr {2 * $marker}] [expr {10 * $shape}] 0.95 {0 -1 -2 -3} 0 \
-    $shape $marker [expr {50 * $shape}] 0.95 {-4} 2 \
-    [expr {8 * $shape}] [expr {2 * $marker}] [expr {50 * $shape}] 0.95 {-5 -6} 0 \
-    [expr {16 * $shape}] [expr {4 * $marker}] [expr {50 * $shape}] 0.95 {0 -1 -2} 0 \
-    $shape $marker [expr {50 * $shape}] 0.95 {-3} 2 \
-    [expr {16 * $shape}] [expr {4 * $marker}] [expr {50 * $shape}] 0.95 {-4 -5} 0 \
-    [expr {16 * $shape}] [expr {4 * $marker}] [expr {100 * $shape}] 0.99 {-6 0 -1} 0] {
-  foreach offset $offsets {
-    lappend passes [list 7 $offset 8 $drc $mark $fixed $decay $mode 0]
-  }
-}
-detailed_route {*}$route_args -single_step_dr -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-foreach pass $passes {
-  if {[catch {drt::detailed_route_step_drt {*}$pass} message]} {
-    puts "eco: router pass $pass stopped ($message) and is skipped"
-    continue
-  }
-  puts "eco: router pass $pass leaves [drt::detailed_route_num_drvs] markers"
-  if {[drt::detailed_route_num_drvs] == 0} {
-    break
-  }
-}
-drt::step_end
-if {![design_is_routed]} {
-  error "eco: the repaired top has unrouted nets"
+  # Detailed routing of the unrouted nets
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round"
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
 }
 
 filler_placement $::env(TOP_ECO_FILL_CELLS)
