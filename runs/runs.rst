@@ -110,6 +110,15 @@ column.
      - 0
      - 0 (router), DRC pass
      - 6,306 (44,694 cells)
+   * - ``tile-eco-trial``
+     - tile, repair after routing on a copy, 930 nets routed again
+     - GDS, partial sign-off
+     - +39.7
+     - 0
+     - +3.3
+     - 0
+     - 252 (router, rule spacing only), DRC pass
+     - not measured
    * - ``top-route-1``
      - top, repair at global route (run 19)
      - global route

@@ -7,7 +7,7 @@ taa_tile_floorplan := flow/taa_tile/floorplan.tcl flow/taa_tile/pins.tcl flow/ta
 taa_tile_place     := flow/taa_tile/scan.tcl
 taa_tile_cts       := flow/taa_tile/tree.tcl flow/taa_tile/clock.tcl
 taa_tile_route     := flow/taa_tile/setup.tcl
-taa_tile_finish    := flow/taa_tile/eco.tcl flow/taa_tile/final.tcl
+taa_tile_finish    := flow/taa_tile/eco.tcl flow/common/eco_route.tcl flow/taa_tile/final.tcl
 
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call digest,taa_tile,$(stage))))
 

@@ -3,11 +3,26 @@
 # The tree and global route stages repair on estimated wires. Once routed,
 # a few hundred endpoints at the fast corner fall under the hold margin
 # again, a few of them below zero, and a few nets exceed the slew limit at
-# the slow corner. We extract the routed tile, repair those, and route the
-# tile again.
+# the slow corner. We extract the routed tile, repair those, and route
+# again only the nets that the repairs touched.
 source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
+set block [ord::get_db_block]
+
+# Router state of the routed tile
+remove_fillers
+set route_args [list -verbose 1]
+eco_route_start $route_args $::env(REPORTS_DIR)/6_eco_start_drc.rpt
 
 # Extracted parasitics at both corners
+#
+# The extractor reads each cut layer's resistance from the technology,
+# where it is zero. These are the platform's values (its setRC.tcl), in
+# ohms.
+set tech [[ord::get_db] getTech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/6_1_eco.spef
@@ -18,12 +33,11 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set block [ord::get_db_block]
+# Cells as routed, to tell the ones that the repairs add or resize
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
-remove_fillers
 global_route -start_incremental
 
 # Port buffers
@@ -57,7 +71,9 @@ foreach bterm [$block getBTerms] {
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Only new and resized cells move, so that the rest keeps its timing.
+# Only new and resized cells move, so that the rest keeps its wires. New
+# and resized cells keep one site clear on each side, so that they leave
+# their neighbours' pins an access point.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -65,6 +81,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   } else {
     lappend changed $inst
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
@@ -74,23 +91,26 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 0]
   }
 }
+check_placement
 
-# Routing
-#
-# The detailed router does not route a few nets into this routed tile. It
-# routed every net again over the old wires and stood at 719,000 violations
-# 40% into its first pass. We drop every signal wire and route the whole
-# tile again from the updated guides, as the route stage does.
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+# Nets of every new or resized cell, routed again
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
   }
 }
-puts "eco: [llength $changed] new or resized cells, $unrouted nets unrouted"
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $reroute] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc.rpt "tile"
 
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
