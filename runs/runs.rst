@@ -92,6 +92,15 @@ column.
      - not routed
      - not routed
      - not measured
+   * - ``top-place-5``
+     - top, keep-outs in the SRAM columns, five trials
+     - detailed placement
+     - +9.9 (own paths)
+     - not measured
+     - not timed
+     - not routed
+     - not routed
+     - 8,536 (own cells)
    * - ``tile-route-1``
      - tile, 13 lanes
      - GDS and full sign-off
