@@ -204,10 +204,11 @@ has no result yet, and the README's open items list it.
      - The derate of the unshared latency is added to the hop hold budget at
        both corners, and the tile's port constraints carry it.
      - tile sign-off hold, then flat hold on every hop in both modes at SS,
-       TT and FF (`make flat-timing` on the build of runs/top-route-6.rst):
-       every tile-to-tile hop holds by at least 71.8 ps and every feeder hop
-       by 52.0 ps; the hop from tile 3_3 into the collector holds by 4.6 ps
-       at FF, which passes but leaves little margin
+       TT and FF (`make flat-timing` on the build of runs/top-route-8.rst):
+       every tile-to-tile hop holds by at least 71.8 ps, every feeder hop
+       by 52.0 ps and every hop into the collector by 14.3 ps, after the
+       repair after routing gave the collector's flops 9 ps of extra hold
+       margin (4.6 ps before it, on runs/top-route-6.rst)
 
 Chunk buffer change
 -------------------

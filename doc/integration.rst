@@ -4,7 +4,7 @@ Ageratum-TAA integration notes
 .. Figures from runs name their run record. When a newer build is recorded,
    point these two names at it and update the figures in the tables.
 
-.. |top-run| replace:: ``runs/top-route-7.rst``
+.. |top-run| replace:: ``runs/top-route-8.rst``
 .. |tile-run| replace:: ``runs/tile-route-2.rst``
 
 ``taa_array`` is a sparse ternary-weight adder array for LLM inference, built
@@ -22,7 +22,7 @@ What the ports and registers do is in the interface document, and how the
 block works inside is in the specification.
 
 The tile is signed off (|tile-run|). The block is not signed off yet. Its
-last full sign-off run left setup, hold and routing open (|top-run|), and the open items at the end say what that
+last full sign-off run left setup and routing open (|top-run|), and the open items at the end say what that
 means for the chip. Every figure that comes from a run names its run record.
 
 .. figure:: ../runs/taa_array_routed.png
@@ -365,8 +365,7 @@ The ``clk`` port registers lie within 31.3 ps of their mean at SS, against
 flops on these ports at the block's mean arrival, at every corner. A chip
 flop that launches into the block later than the mean takes the difference
 from the chip's share of the input budget, and one that launches earlier
-takes it from hold, where the block's inputs have no margin (see the open
-items). Note that the block's latency falls by 138 ps from SS to FF, so a
+takes it from the inputs' hold budget. Note that the block's latency falls by 138 ps from SS to FF, so a
 chip tree that matches at SS must also scale the same way.
 
 ``clk`` and ``hclk`` are asynchronous to each other. Every crossing between
@@ -575,16 +574,11 @@ Open items and estimates
      - Figure
      - Run
    * - the block is not signed off
-     - the full run's verdict lists routing and slack open; its clocks and
-       electrical failures were stale pending rows
+     - the full run ends ``SIGNOFF OPEN`` with routing and slack open
      - |top-run|
    * - setup inside the block, SS
-     - -17.8 ps on 5 endpoints (the weight port's skid read pointer into
-       the write buffers' data)
-     - |top-run|
-   * - hold inside the block, FF
-     - -5.9 ps on 2 endpoints (one scan input of the activation
-       distributor); TT and SS pass. The input ports' hold paths pass.
+     - -6.3 ps on 2 endpoints (the weight port's skid read pointer into
+       write buffer 0's data)
      - |top-run|
    * - block clock skew
      - 100.2 ps against 100 ps over all 124,345 registers, latest arrival
@@ -596,7 +590,9 @@ Open items and estimates
        obstruction, one M2 spacing)
      - |top-run|
    * - hold of the hops into the collector, FF
-     - holds by 9.5 ps (tile 3_3) in flat timing
+     - holds by 14.3 ps (tile 0_3) in flat timing, the least margin of any
+       hop; hold inside the block passes at every corner (+3.0 ps at FF in
+       flat timing)
      - |top-run|
    * - hold margin inside the tile, FF
      - 111 endpoints in func and 71 in shift hold by only 3 to 6 ps, below
@@ -606,9 +602,11 @@ Open items and estimates
      - none in the plan, 1.14% left by the measured figures
      -
    * - SRAM placement rule of the floorplan check
-     - the pin logic of bitmap SRAMs 1 to 3 lies on the far side of their
-       pin edge
-     - |top-run|
+     - on this build's placement, the pin logic of bitmap SRAMs 1 to 3 lies
+       on the far side of their pin edge. The flow's SRAM column keep-outs
+       mend those three and leave sign SRAM 1's logic a few microns south
+       of its chain; they have not been routed yet
+     - |top-run|, ``runs/top-place-5.rst``
 
 .. list-table::
    :header-rows: 1

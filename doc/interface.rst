@@ -40,7 +40,7 @@ is therefore given from the mean clock arrival at the port registers, not
 from the clock pin, and the integrating design should delay its own launch
 and capture clocks for these ports by about the same amount or budget for
 the difference. The figures below come from the sign-off run on the top's
-latest routed build (``runs/top-route-6.rst``) and will move as its timing
+latest routed build (``runs/top-route-8.rst``) and will move as its timing
 is closed.
 
 .. list-table::

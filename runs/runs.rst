@@ -194,3 +194,14 @@ column.
      - 20 (router); sign-off's routing check killed for memory, run again
        on its own; DRC deck 0
      - 42,310 own cells (synthesis), 9,289 um2
+   * - ``top-route-8``
+     - top, finish again on the routed top of ``top-route-6`` with the
+       repair after routing in two rounds
+     - GDS and full sign-off
+     - -6.3
+     - -10
+     - +6.0
+     - 0
+     - 24 (router, 10 of them the ``hclk`` root's rule spacing); sign-off's
+       routing check 4; DRC deck 0
+     - 42,310 own cells (synthesis), 9,293 um2

@@ -13,20 +13,25 @@ feeders, the result collector and an AHB-Lite register block on its own
 The block is **not signed off**. The tile is: its full `signoff run` on the
 routed tile ends `SIGNOFF PASS taa_tile: 27 passed` (commit `c87fd6b`), and
 the scan shift simulation passes on all four chains of the routed netlist.
-The top's last build (`runs/top-route-7.rst`) keeps the routed top of
-`runs/top-route-6.rst` and runs the finish with the new repair after
-routing, which extracts the routed top, repairs it and routes again only
-the nets that it touched. Its full `signoff run` ends `SIGNOFF FAIL
-taa_array (not signed off): 25 passed; failed: clocks, electrical; open:
-routing, slack`. The clocks and electrical checks failed only on their
-pending rows, because slew and clock slew now pass; the rows are removed.
-DRC, LVS, parasitics, IR drop, size and the function checks pass. Setup
-misses by 17.8 ps at SS on 5 endpoints (the weight port's skid read pointer
-into the write buffers) and hold by 5.9 ps at FF on 2 endpoints (was 93).
-Sign-off's routing check, killed for memory in that run and run again on
-its own, finds 4 markers where the top's router meets the tiles' edges. Every miss
-is in `signoff/pending`. The top's placed timing is within the bar (`make
-top-placed-timing`: -14.7 ps against -50 ps).
+The top's last build (`runs/top-route-8.rst`) keeps the routed top of
+`runs/top-route-6.rst` and runs the finish with the repair after routing in
+two rounds, each of which extracts the routed top, repairs it and routes
+again only the nets that it touched. Its full `signoff run` ends `SIGNOFF
+OPEN taa_array (not signed off): 27 passed; open: routing, slack`. Hold
+passes at every corner, and slew, clock slew, port skew, DRC, LVS,
+parasitics, IR drop, size and the function checks pass. Setup misses by
+6.3 ps at SS on 2 endpoints (the weight port's skid read pointer into write
+buffer 0), and sign-off's routing check finds 4 markers where the top's
+router meets the edges of tiles 2_0 and 2_3. Every miss is in
+`signoff/pending`.
+
+The flow has moved on since that build. The floorplan now keeps the placer
+out of the gaps between the bitmap SRAMs and thins it in the sign column's
+gaps (`runs/top-place-5.rst`), which takes the top's own placed paths from
+-14.7 ps to +9.9 ps and mends the SRAM rule for bitmap SRAMs 1 to 3. The
+tile's repair after routing now routes only the nets that it touched
+(`runs/tile-eco-trial.rst`). Neither has been through a full build of
+both levels yet.
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
@@ -37,15 +42,18 @@ test.
 Figures come from the runs recorded in `runs/`. The tile's come from its
 full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
 commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
-from the build of `runs/top-route-7.rst` (RTL of commit `5f7c29b`, flow of
-commit `b009794`) and its full sign-off run, whose figures are recorded in
-`runs/signoff.csv`, and from `make own-timing` on the same build. Timing is with propagated clocks on extracted wires, 5%
-OCV and the specification's uncertainty. CI now runs its steps in three groups side by side. From a fresh clone with
-an empty HOME, `bash .ci/run` passed on commit `2a5e0cf` (`ci: 13 passed,
-0 failed`, 2,082 s, about 35 minutes against 47 before; the top's mutants
-took 1,540 s beside the placements). The commits after it change only
-documents and records. In CI's own placement, made with eight threads on the placed tile's
-views, the top's own paths reach -20.7 ps.
+from the build of `runs/top-route-8.rst` (RTL of commit `5f7c29b`, placement
+and routing of `runs/top-route-6.rst`, finish of commit `a2b6b16`) and its
+full sign-off run, whose figures are recorded in `runs/signoff.csv`, and
+from `make own-timing` on the same build. Timing is with propagated clocks
+on extracted wires, 5% OCV and the specification's uncertainty.
+
+CI runs its steps in three groups side by side. From a fresh clone with an
+empty HOME, `bash .ci/run` passed on commit `63517f6` (`ci: 13 passed, 0
+failed`, 2,020 s, beside the own timing checks of the build of record). The
+commits after it change only documents and records. In that run's
+placement, made with eight threads on the placed tile's views, the top's own
+paths reach +15.9 ps.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -56,21 +64,21 @@ views, the top's own paths reach -20.7 ps.
 | Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
-| Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
-| Compute clock, top, SS | 1.0 GHz | setup -17.8 ps on 5 endpoints (the weight port's skid read pointer into the write buffers' data), +134 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
-| Hold, top, FF | 0 ps | -5.9 ps on 2 endpoints (one scan input of the activation distributor), TT +0.7 ps and SS +9.4 ps; flat through the tiles, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +9.5 ps | top sign-off run, listed as open; `make flat-timing` |
+| Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths +15.9 ps in CI's placement with the SRAM column keep-outs (commit `2880ca2`), -14.7 ps on the placement of the build of record; paths to and from the tiles near -75 ps with ideal clocks in the trials of `runs/top-place-5.rst` | `make top-placed-timing` |
+| Compute clock, top, SS | 1.0 GHz | setup -6.3 ps on 2 endpoints (the weight port's skid read pointer into write buffer 0's data), +134.6 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
+| Hold, top, FF | 0 ps | +6.0 ps, TT +10.2 ps and SS +15.2 ps; flat through the tiles +3.0 ps, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +14.3 ps | top sign-off run; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
 | SLVT share | at most 25% per level | tile 21.8%, top 10.6% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
 | Block clock, root to flop | at most 595 ps, skew 100 ps | latest 505.2 ps at SS over all 124,345 registers through the tiles, skew 100.2 ps (fails by 0.2 ps); the top's own flops at 477.1 ps mean with 67.4 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 40.8 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run |
+| Clock slew at the top's flops | at most 60 ps | 40.7 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
 | Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
 | Models against flat timing | within 15 ps | on the routed top, every pin check within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of `runs/top-route-7.rst` | `make scan-flush` |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of `runs/top-route-8.rst` | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -96,13 +104,24 @@ Closed in this state of the repository:
   arc (`flow/taa_tile/model_arcs.tcl`, review finding R4).
 - The top's full sign-off runs on the routed top (`runs/top-route-2.rst`,
   `runs/top-route-3.rst`, `runs/top-route-5.rst`, `runs/top-route-6.rst`,
-  `runs/top-route-7.rst`), the last with its figures recorded in
-  `runs/signoff.csv`.
+  `runs/top-route-7.rst`, `runs/top-route-8.rst`), the last with its figures
+  recorded in `runs/signoff.csv`.
+- The repair after routing at both levels. It extracts the routed
+  database, repairs slew, setup and hold, and routes again only the nets
+  that it touched (`flow/common/eco_route.tcl`). The top runs it in two
+  rounds (2,601 and then 138 nets of about 66,000 on the last build), and
+  hold at the top now passes at every corner. On a copy of the routed tile
+  it routed 930 nets again, and sign-off's routing, DRC, LVS and timing
+  checks passed (setup +39.7 ps, hold +3.3 ps).
+- The SRAM column keep-outs of the floorplan (`runs/top-place-5.rst`),
+  which take the top's own placed paths to +9.9 ps and put the pin logic of
+  bitmap SRAMs 1 to 3 between the columns.
 - The top's placed timing: a setup repair on the placement
-  (`flow/taa_array/place_repair.tcl`) takes the top's own paths from
-  -54.7 ps to -14.7 ps at SS with ideal clocks, against the bar of -50 ps.
-  `make top-placed-timing` holds it there in CI, and its self-test fails on
-  the unrepaired placement (-93.0 ps).
+  (`flow/taa_array/place_repair.tcl`) and the SRAM column keep-outs take the
+  top's own paths to +15.9 ps at SS with ideal clocks in CI's placement,
+  against the bar of -50 ps. `make top-placed-timing` holds it there in CI,
+  and its self-test fails on the same placement timed at 900 ps
+  (-84.1 ps).
 - The top's size: 42,310 of its own cells against 45,000, with the sign
   unpackers mapped to AO22 and OAI22 cells in synthesis
   (`flow/taa_array/synth_names.tcl`).
@@ -110,8 +129,8 @@ Closed in this state of the repository:
   sampled windows, the GDS holding every wire of the database, the final
   netlist proved equal to the RTL and to the synthesized netlist, structure,
   crossings, LVS, parasitics, IR drop (1.41%), power, port skew, slew,
-  clock slew, bench, coverage, mutants and gate-level simulation passing
-  (`runs/top-route-7.rst`).
+  clock slew, hold at every corner, bench, coverage, mutants and gate-level
+  simulation passing (`runs/top-route-8.rst`).
 - Parasitics of the 5,640 chain hops between abutted tiles: the finish
   draws each hop a wire within its pins (`flow/taa_array/abutment.tcl`),
   and sign-off's parasitics check now passes.
@@ -130,36 +149,44 @@ Closed in this state of the repository:
 
 Open, with the items that `signoff/pending` lists:
 
-- **Top timing** (`runs/top-route-7.rst`). Setup misses by 17.8 ps at SS
-  on 5 endpoints, from the weight port's skid read pointer into the write
-  buffers' data, whose nets the repair's second route made longer in the
-  crowded west strip. Hold misses by 5.9 ps at FF on one scan input of the
-  activation distributor, behind the leaf clock net whose driver the repair
-  enlarged and which it routed again after timing it.
-- **Repair after routing.** `flow/taa_array/eco.tcl` is now the finish's
-  first step and routes again only what it changed (2,594 of about 65,000
-  nets on the last build). Its router's third pass is left out, because it
-  stopped every full run on one scan enable pin (`DRT-1231`). The tile's
-  own repair after routing still routes the whole tile again.
+- **Top setup** (`runs/top-route-8.rst`). Setup misses by 6.3 ps at SS on
+  2 endpoints, from the weight port's skid read pointer into write buffer
+  0's data. The repair's second round mended the path, and its own route
+  made the net from the write buffer's select longer again in the crowded
+  west strip. The SRAM column keep-outs move the write buffers beside their
+  SRAMs, and have not been routed yet.
 - **Routing.** Sign-off finds three M6 shorts with the tiles' obstruction
   and one M2 spacing, where the top's router meets the edges of tiles 2_0
-  and 2_3 (run again on its own, `runs/top-route-7.rst`).
+  and 2_3. At tile 2_0 the router runs a feeder's net on the first M7 track
+  inside the tile, and its M6-M7 vias land on the tile's M6 obstruction;
+  routing the nets again gave the same markers.
 - **Own timing checks** (`make own-timing` on the build of
-  `runs/top-route-7.rst`). Flat timing through the tiles gives sign-off's
-  misses and holds every hop; the hop from tile 3_3 into the collector now
-  holds by 9.5 ps at FF. The models agree with flat timing within 15 ps on
-  every pin check (R4).
+  `runs/top-route-8.rst`). Flat timing through the tiles gives
+  sign-off's setup miss and holds every hop at FF, the hops into the
+  collector by 14.3 ps at least (was 9.5 ps). The models agree with flat
+  timing within 15 ps on every pin check (R4). The scan proofs and the cell
+  mix pass.
 - **Block clock skew.** Over all 124,345 registers, the tiles' included, the
   clock arrives by 505.2 ps at SS with 100.2 ps of skew against 100 ps
-  (`make clock-tree`); sign-off gives 67.4 ps over the top's own flops.
+  (`make clock-tree`). The earliest registers are inside the last tiles of
+  chains 0 and 1 (405.0 ps), the latest are the top's own flops in feeder 3,
+  the activation distributor and the collector (up to 505.2 ps). The top's
+  own flops span 67 ps, and the tree was not rebuilt.
 - **Release and hand-off.** `make handoff` builds every hand-off view
   into `build/handoff/`, and its check was seen to fail on a missing and
   on an empty view, but the whole target has not yet run. No release has
   been made: it needs one `make signoff` from an empty `build/`, which
-  rebuilds both levels, then `make handoff`.
-- The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
-  pin logic is centred on the far side of the pin edge (listed as
-  `top_check_srams`).
+  rebuilds both levels with the new floorplan and the tile's new repair
+  stage, then `make handoff`. That is longer than one working session.
+- The top floorplan check's SRAM rule: in CI's placement with the keep-outs,
+  the pin logic of sign SRAM 1 is centred 4.1 um south of its chain, where
+  feeder 1's sign reader sits in the channel (listed as `top_check_srams`).
+  The routed build of record has the older placement, on which bitmap SRAMs
+  1 to 3 fail.
+- The router reports markers that sign-off does not: the tree builder's
+  double spacing on the clock root nets (the top's `hclk` root, the tile's
+  `clknet_0_*` nets) against the rails. Sign-off holds those nets to the
+  technology's spacing and passes them.
 - After the tile's ECO, 111 endpoints in func and 71 in shift sit between 3
   and 6 ps of hold at the fast corner, below the 6 ps margin that the flow
   repairs to.
@@ -192,13 +219,13 @@ Python 3 with NumPy.
 | `make handoff` | every hand-off view of both levels in `build/handoff/`: GDS, LEF, Liberty (tile), netlist, SPEF per corner, SDC per mode (doc/integration.rst) |
 | `make scan-flush` | the scan shift simulation through every chain of both routed levels |
 | `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' and outputs' proofs |
-| `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the unrepaired placement) |
+| `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the same placement timed at 900 ps) |
 | `make signoff` | both levels to GDS, the full `signoff run` of each, then the project's own checks |
 | `make pictures` | the layout pictures in `runs/` |
 
 Build results go to `build/`, which can be a link to a folder elsewhere. CI
 runs its steps in three groups side by side on 15 cores and keeps each
-step's log in `build/ci/`. Its last full run took about 35 minutes, most of
+step's log in `build/ci/`. Its last full run took about 34 minutes, most of
 it the two placements with the top's mutant run beside them.
 
 The main bench is `tb/taa_array_tb.sv` with ten runs; the crossing sweeps
