@@ -93,7 +93,7 @@ column.
      - not routed
      - not measured
    * - ``top-place-5``
-     - top, keep-outs in the SRAM columns, five trials
+     - top, keep-outs in the SRAM columns, four trials
      - detailed placement
      - +9.9 (own paths)
      - not measured

@@ -13,18 +13,22 @@ Cause
 endpoints and hold 5.9 ps short at FF on one scan input. Two causes showed
 in the flow's own log of that repair:
 
-- The setup repair ran its iterations on ``scan_out[15]`` (-34.0 ps), which
-  the flow's SDC times against the functional clock but sign-off leaves
-  untimed for setup outside shift (``make scan-outputs`` proves each scan
-  output a scan flop's output through buffers). It could not mend that port
-  and never reached the write buffers' paths.
+- The setup repair's worst endpoint was ``scan_out[15]`` (-30.9 ps),
+  which the flow's SDC times against the functional clock but sign-off
+  leaves untimed for setup outside shift (``make scan-outputs`` proves each
+  scan output a scan flop's output through buffers). The repair cannot mend
+  that port, and its worst slack stays there whatever else it does.
 - The repair's own second route made some repaired nets longer again, and
   routed the leaf clock net whose driver it had enlarged after hold had
   been repaired against the old clock.
 
-A first run of the two rounds, without the first fix, confirmed the first
-cause: its second round found the write buffers at -17.8 ps behind
-``scan_out[15]`` again and changed one cell. It was stopped there.
+A first run of the two rounds, without the first fix, showed the first
+cause at work: in its second round the extraction had the write buffers at
+-17.8 ps, but the repair ended at ``scan_out[15]`` (-34.0 ps) with only
+the two scan outputs counted as failing, and changed one cell. It was
+stopped there. With the scan outputs left out, the second round of this
+build counted the functional endpoints (-11.3 ps) and mended them in its
+own timing.
 
 Fix
 ---
