@@ -602,10 +602,9 @@ Open items and estimates
      - none in the plan, 1.14% left by the measured figures
      -
    * - SRAM placement rule of the floorplan check
-     - on this build's placement, the pin logic of bitmap SRAMs 1 to 3 lies
-       on the far side of their pin edge. The flow's SRAM column keep-outs
-       mend those three and leave sign SRAM 1's logic a few microns south
-       of its chain; they have not been routed yet
+     - the pin logic of bitmap SRAMs 1 to 3 lies on the far side of their
+       pin edge. Keep-outs in the SRAM columns mended those three at
+       placement, but the top's global route did not close with them
      - |top-run|, ``runs/top-place-5.rst``
 
 .. list-table::

@@ -443,10 +443,7 @@ of 0.192 um, the least common multiple of the M4 and M6 track pitches, so
 that the tiles' M4 pins lie on the top's M4 tracks and their clk pin on an
 M6 track. That makes each channel 8.24 um, about 30 rows. The SRAMs of each
 chain sit level with it, so that both columns face the feeders between them
-and leave free rows for the hold buffers on the SRAM pins. The logic on the
-SRAM pins belongs between the two columns, so the gaps between the bitmap
-SRAMs are blocked for placement, and global placement may fill the gaps of
-the sign column to 55% at most. The weight port
+and leave free rows for the hold buffers on the SRAM pins. The weight port
 enters at the north, the activation port at the west, the result port at the
 east, and the AHB-Lite, scan, test and clock and reset pins at the south. The
 grid adds M7 straps over the tiles and SRAMs and 1.6 um M8 and M9 straps on a

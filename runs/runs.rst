@@ -93,12 +93,12 @@ column.
      - not routed
      - not measured
    * - ``top-place-5``
-     - top, keep-outs in the SRAM columns, four trials
-     - detailed placement
-     - +9.9 (own paths)
+     - top, keep-outs in the SRAM columns, four trials and one flow run
+     - global route
+     - +9.9 (own paths, placed)
      - not measured
      - not timed
-     - not routed
+     - 16 in 2 gcells
      - not routed
      - 8,536 (own cells)
    * - ``tile-route-1``

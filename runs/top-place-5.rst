@@ -75,20 +75,35 @@ clocks; the tile paths stayed near -75 ps in every trial, as before.
 
 A partial blockage left in place broke the detailed placer's check
 (``DPL-0033``, ``Placed in rows check failed (315)``, all of them taps inside
-the partial blockage), so the sign column's keep-outs are removed after
-global placement (``scan.tcl``). The bitmap column's are hard blockages and
-stay.
+the partial blockage), so the trials removed the sign column's keep-outs
+after global placement (in ``scan.tcl``, commit ``2880ca2``). The bitmap
+column's were hard blockages and stayed.
+
+Global route
+------------
+
+The 55% setting then ran through the flow's own stages in a scratch build
+folder at ``NUM_CORES=12`` (commit ``b53c2c7``). Its placement was the same
+as the trial's (sign SRAM 1 centred at 142.4 um, 5,346 cells in the
+channels), and the clock tree balanced as before. Global route stopped
+(``GRT-0116``) with 16 overflows in two gcells at the east edge of tile 2_3
+(x = 384.2 to 384.8 um, y = 387.0 to 397.9 um), on the collector's net
+``u_res_collect/_07756_``. Its congestion fell from 55 gcells after five
+extra iterations to 2 after twenty and stayed there to the thirtieth. The
+previous placement needed ten extra iterations to reach no overflow. The
+spot is in the collector strip, where sign-off's routing markers at tile
+2_3 also stand, not in the west strip that the keep-outs change. The
+keep-outs move the global placement as a whole, and this one leaves the
+collector's corner at tile 2_3 slightly fuller.
 
 Result
 ------
 
-The flow now blocks the gaps of the bitmap column and keeps the sign
-column's gaps to 55% in global placement (``macros.tcl``,
-``TOP_SIGN_GAP_DENSITY``). That mends the three bitmap SRAMs and takes the
-top's own placed paths from -14.7 to +9.9 ps. The cells of sign SRAM 1 stay
-a few microns south of chain 1 in every trial, where feeder 1's sign reader
-sits in the channel between chains 0 and 1. The SRAM rule stays in
-``signoff/pending`` for that.
+The keep-outs mend the three bitmap SRAMs and take the top's own placed
+paths from -14.7 to +9.9 ps, but the top's global route does not close with
+them, so they are not in the flow. The SRAM rule stays in
+``signoff/pending`` with the figures of the build of record. A next attempt
+needs room at the collector's corners first (the east edges of the last
+tiles), where both the overflow and the routing markers stand.
 
-Not run on these placements: the clock tree, routing and sign-off. The next
-full build is the first to route them.
+Not run on these placements: detailed routing and sign-off.

@@ -129,9 +129,10 @@ The remaining setup path runs from the write buffer's select
 (``u_wt_fill/_08574_``) through two buffers, the first of which takes 91 ps
 for its input wire, to the data flop. The second round had mended it at
 repair time, and its own route of 138 nets made that wire longer again.
-The SRAM column keep-outs (``top-place-5``) move the write buffers next to
-their SRAMs and take the top's own placed paths from -14.7 to +9.9 ps; they
-take effect in the next full build.
+Keep-outs in the SRAM columns (``top-place-5``) moved the write buffers
+next to their SRAMs and took the top's own placed paths from -14.7 to
++9.9 ps, but the top's global route did not close with them, so they are
+not in the flow.
 
 Own checks
 ----------
@@ -192,5 +193,5 @@ Still open
   17 um south of its tile pin. The marker nets were routed again in both
   rounds and came back the same;
 - block clock skew, 100.2 ps (``make clock-tree``);
-- the SRAM rule on this build's placement (``top_check_srams``), which the
-  keep-outs of ``top-place-5`` change for the next build.
+- the SRAM rule on this build's placement (``top_check_srams``), for which
+  the keep-outs of ``top-place-5`` were tried and withdrawn.

@@ -59,10 +59,6 @@ export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Largest density that global placement may reach in the gaps of the sign
-# SRAM column, in percent (macros.tcl)
-export TOP_SIGN_GAP_DENSITY = 55
-
 # Placement
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl

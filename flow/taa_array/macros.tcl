@@ -38,40 +38,10 @@ if {$placed != 24} {
 }
 puts "macros: placed 16 tiles and 8 SRAMs"
 
-# Keep-outs in the SRAM columns
+# No keep-outs for global placement
 #
-# The feeders' read logic and the write buffers drive the SRAMs' pins, so
-# they belong between the two columns. Left free, the placer put a quarter
-# of them in the gaps between the bitmap SRAMs, west of their pin edge, and
-# the write buffers' data nets ran round the SRAMs. The gaps of the bitmap
-# column are blocked. The gaps of the sign column keep a partial blockage
-# for global placement alone, which scan.tcl removes after it: the detailed
-# placer takes the taps inside a partial blockage for misplaced (DPL-0033).
-#
-# The channels between chains and the strips beside the SRAM pins stay
-# free. With soft blockages there, the placer pulled the weight fill logic
-# apart along the west strip, and the worst path (skid to write buffer) was
-# 220 ps short against 127 ps without them. The top check counts the cells
-# that end up in the channels, where the clock tree's horizontal branches
-# will run.
-set core [$block getCoreArea]
-foreach {kind density} [list bitmap 0 sign $::env(TOP_SIGN_GAP_DENSITY)] {
-  set boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-    if {![regexp "^u_sram_${kind}_\\d/" [$inst getName]] || ![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    list [$box yMin] [$box yMax] [$box xMin] [$box xMax]
-  }]]
-  set bottom [$core yMin]
-  lappend boxes [list [$core yMax] {} [lindex $boxes 0 2] [lindex $boxes 0 3]]
-  foreach box $boxes {
-    lassign $box low high west east
-    set blockage [odb::dbBlockage_create $block $west $bottom $east $low]
-    if {$density > 0} {
-      $blockage setMaxDensity $density
-    }
-    set bottom $high
-  }
-  puts "macros: [llength $boxes] keep-outs in the $kind column, density $density%"
-}
+# The channels between chains and the strips beside the SRAM pins get no soft
+# blockage. With them, the placer pulled the weight fill logic apart along the
+# west strip, and the worst path (skid to write buffer) was 220 ps short
+# against 127 ps without them. The top check counts the cells that end up in
+# the channels, where the clock tree's horizontal branches will run.

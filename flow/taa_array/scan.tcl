@@ -3,17 +3,6 @@
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 source $::env(PROJECT_ROOT)/flow/taa_array/layout.tcl
 
-# The sign column's partial keep-outs serve global placement alone
-# (macros.tcl).
-set partial 0
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-    incr partial
-  }
-}
-puts "scan: $partial partial keep-outs removed"
-
 # Clock port behind a flop, through clock gates and buffers
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]

@@ -25,13 +25,13 @@ buffer 0), and sign-off's routing check finds 4 markers where the top's
 router meets the edges of tiles 2_0 and 2_3. Every miss is in
 `signoff/pending`.
 
-The flow has moved on since that build. The floorplan now keeps the placer
-out of the gaps between the bitmap SRAMs and thins it in the sign column's
-gaps (`runs/top-place-5.rst`), which takes the top's own placed paths from
--14.7 ps to +9.9 ps and mends the SRAM rule for bitmap SRAMs 1 to 3. The
-tile's repair after routing now routes only the nets that it touched
-(`runs/tile-eco-trial.rst`). Neither has been through a full build of
-both levels yet.
+The flow has moved on since that build in one point: the tile's repair
+after routing now routes only the nets that it touched
+(`runs/tile-eco-trial.rst`), which has not been through a full build of
+both levels yet. Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
+took the top's own placed paths from -14.7 ps to +9.9 ps and mended the
+SRAM rule for bitmap SRAMs 1 to 3, but the top's global route then kept 16
+overflows at the east edge of tile 2_3, so they are not in the flow.
 
 The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
 A later change to `rtl/` needs a reason from a report, a review or a failing
@@ -49,11 +49,13 @@ from `make own-timing` on the same build. Timing is with propagated clocks
 on extracted wires, 5% OCV and the specification's uncertainty.
 
 CI runs its steps in three groups side by side. From a fresh clone with an
-empty HOME, `bash .ci/run` passed on commit `63517f6` (`ci: 13 passed, 0
-failed`, 2,020 s, beside the own timing checks of the build of record). The
-commits after it change only documents and records. In that run's
-placement, made with eight threads on the placed tile's views, the top's own
-paths reach +15.9 ps.
+empty HOME, `bash .ci/run` passed on commit `2a5e0cf` (`ci: 13 passed, 0
+failed`, 2,082 s) and on commit `63517f6` with the SRAM column keep-outs
+(2,020 s). The keep-outs and the self-test change that came with them have
+since been taken out again, so the files that CI runs are those of
+`2a5e0cf` apart from the repair after routing, which CI does not run. In
+CI's own placement on `2a5e0cf`, made with eight threads on the placed
+tile's views, the top's own paths reach -20.7 ps.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -64,7 +66,7 @@ paths reach +15.9 ps.
 | Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
 | Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
-| Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths +15.9 ps in CI's placement with the SRAM column keep-outs (commit `2880ca2`), -14.7 ps on the placement of the build of record; paths to and from the tiles near -75 ps with ideal clocks in the trials of `runs/top-place-5.rst` | `make top-placed-timing` |
+| Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
 | Compute clock, top, SS | 1.0 GHz | setup -6.3 ps on 2 endpoints (the weight port's skid read pointer into write buffer 0's data), +134.6 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
 | Hold, top, FF | 0 ps | +6.0 ps, TT +10.2 ps and SS +15.2 ps; flat through the tiles +3.0 ps, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +14.3 ps | top sign-off run; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
@@ -113,15 +115,11 @@ Closed in this state of the repository:
   hold at the top now passes at every corner. On a copy of the routed tile
   it routed 930 nets again, and sign-off's routing, DRC, LVS and timing
   checks passed (setup +39.7 ps, hold +3.3 ps).
-- The SRAM column keep-outs of the floorplan (`runs/top-place-5.rst`),
-  which take the top's own placed paths to +9.9 ps and put the pin logic of
-  bitmap SRAMs 1 to 3 between the columns.
 - The top's placed timing: a setup repair on the placement
-  (`flow/taa_array/place_repair.tcl`) and the SRAM column keep-outs take the
-  top's own paths to +15.9 ps at SS with ideal clocks in CI's placement,
-  against the bar of -50 ps. `make top-placed-timing` holds it there in CI,
-  and its self-test fails on the same placement timed at 900 ps
-  (-84.1 ps).
+  (`flow/taa_array/place_repair.tcl`) takes the top's own paths from
+  -54.7 ps to -14.7 ps at SS with ideal clocks, against the bar of -50 ps.
+  `make top-placed-timing` holds it there in CI, and its self-test fails on
+  the unrepaired placement (-93.0 ps).
 - The top's size: 42,310 of its own cells against 45,000, with the sign
   unpackers mapped to AO22 and OAI22 cells in synthesis
   (`flow/taa_array/synth_names.tcl`).
@@ -153,8 +151,8 @@ Open, with the items that `signoff/pending` lists:
   2 endpoints, from the weight port's skid read pointer into write buffer
   0's data. The repair's second round mended the path, and its own route
   made the net from the write buffer's select longer again in the crowded
-  west strip. The SRAM column keep-outs move the write buffers beside their
-  SRAMs, and have not been routed yet.
+  west strip. Keep-outs in the SRAM columns moved the write buffers beside
+  their SRAMs at placement, but did not pass global route.
 - **Routing.** Sign-off finds three M6 shorts with the tiles' obstruction
   and one M2 spacing, where the top's router meets the edges of tiles 2_0
   and 2_3. At tile 2_0 the router runs a feeder's net on the first M7 track
@@ -178,11 +176,11 @@ Open, with the items that `signoff/pending` lists:
   been made: it needs one `make signoff` from an empty `build/`, which
   rebuilds both levels with the new floorplan and the tile's new repair
   stage, then `make handoff`. That is longer than one working session.
-- The top floorplan check's SRAM rule: in CI's placement with the keep-outs,
-  the pin logic of sign SRAM 1 is centred 4.1 um south of its chain, where
-  feeder 1's sign reader sits in the channel (listed as `top_check_srams`).
-  The routed build of record has the older placement, on which bitmap SRAMs
-  1 to 3 fail.
+- The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
+  pin logic is centred on the far side of the pin edge (listed as
+  `top_check_srams`). Keep-outs in the SRAM columns mended those three at
+  placement but left sign SRAM 1's logic south of its chain, and the top's
+  global route then failed (`runs/top-place-5.rst`).
 - The router reports markers that sign-off does not: the tree builder's
   double spacing on the clock root nets (the top's `hclk` root, the tile's
   `clknet_0_*` nets) against the rails. Sign-off holds those nets to the
@@ -219,7 +217,7 @@ Python 3 with NumPy.
 | `make handoff` | every hand-off view of both levels in `build/handoff/`: GDS, LEF, Liberty (tile), netlist, SPEF per corner, SDC per mode (doc/integration.rst) |
 | `make scan-flush` | the scan shift simulation through every chain of both routed levels |
 | `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' and outputs' proofs |
-| `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the same placement timed at 900 ps) |
+| `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the unrepaired placement) |
 | `make signoff` | both levels to GDS, the full `signoff run` of each, then the project's own checks |
 | `make pictures` | the layout pictures in `runs/` |
 
