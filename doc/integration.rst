@@ -18,12 +18,12 @@ SRAMs, four chain feeders, the result collector and the register block. The
 compute clock ``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at
 500 MHz. The chip places 48 copies of the block.
 
-What the ports and registers do is in the interface document, and how the
-block works inside is in the specification.
+The ports and registers are specified in the Ageratum-TAA interface
+document, and the inside of the block in the Ageratum-TAA specification.
 
 The tile is signed off (|tile-run|). The block is not signed off yet. Its
-last full sign-off run left setup and routing open (|top-run|), and the open items at the end say what that
-means for the chip. Every figure that comes from a run names its run record.
+last full sign-off run left setup and routing open (|top-run|), and what that
+means for the chip is listed under Open items and estimates.
 
 .. figure:: ../runs/taa_array_routed.png
 
@@ -208,7 +208,7 @@ because there is no channel to route in. The wires are then pin to pin, and
 nothing can be inserted on them, so the hold margins of the port budgets
 below are all the hop has. The NoC abuts the north edge in the same way,
 with its weight outputs and its ``wt_ready`` input on the block's M5 pins
-over the west strip (x = 3.0 to 52.9 um). The plan abuts nothing to the
+over the west strip (x = 3.0 to 52.9 um). Nothing is planned to abut the
 east and south edges.
 
 Power
@@ -230,8 +230,8 @@ anywhere along their length.
    * - M9
      - vertical
      - 1.6 um, VDD and VSS 0.4 um apart
-     - 21.6 um per pair: VSS centred at x = 3.08 + 21.6k um, VDD at
-       x = 5.08 + 21.6k um, k = 0 to 17
+     - 21.6 um per pair, with VSS centred at x = 3.08 + 21.6k um and VDD at
+       x = 5.08 + 21.6k um for k = 0 to 17
      - the whole block, as the supply pins
    * - M8
      - horizontal
@@ -294,8 +294,8 @@ its ECO (|tile-run|).
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bench's workload (``test=workload``, 40% zero weights, 0.4852 chunks per
-cycle in each tile) gives these figures at TT. They come from sign-off's
+The testbench's workload (``test=workload``, 40% zero weights, 0.4852 chunks
+per cycle in each tile) gives these figures at TT. They come from sign-off's
 power check and stand in ``runs/signoff.csv``.
 
 .. list-table::
@@ -331,7 +331,7 @@ tiles' port registers. Each tile's own tree takes 216 ps at SS (163 ps at
 TT, 134 ps at FF) from its pin to its port registers, with 48 ps of skew
 (|tile-run|, ``runs/tile-route-1.rst``). ``hclk`` enters at the west end of
 the south edge and clocks only the register block and the fabric side of the
-crossings. Both pins were timed with a ``BUFx2_ASAP7_75t_R`` driving them.
+crossings.
 
 The block's port registers are clocked well after its clock pins, because
 the top's tree is balanced to the tiles. Every port budget counts from the
@@ -365,8 +365,9 @@ The ``clk`` port registers lie within 31.3 ps of their mean at SS, against
 flops on these ports at the block's mean arrival, at every corner. A chip
 flop that launches into the block later than the mean takes the difference
 from the chip's share of the input budget, and one that launches earlier
-takes it from the inputs' hold budget. Note that the block's latency falls by 138 ps from SS to FF, so a
-chip tree that matches at SS must also scale the same way.
+takes it from the inputs' hold budget. Note that the block's latency falls by
+138 ps from SS to FF, so a chip tree that matches at SS must also scale the
+same way.
 
 ``clk`` and ``hclk`` are asynchronous to each other. Every crossing between
 them is inside the block, through two-flop synchronizers and a four-phase
@@ -558,11 +559,11 @@ what 5% derates do inside the tile, and there is an earliest clock-to-output
 arc for hold, so the models are exact only with the 5% derates that the
 block is timed with. A chip that times with other derates needs the models
 written again with its factors (``fix_model_arcs`` in
-``flow/taa_tile/views.tcl``). The models
-expect a clock slew of 20 ps at the tile's ``clk`` pin, and their data slew
-axis reaches 640 ps. On the routed block of |top-run|, all pin checks
-of each session lie within 15 ps of flat timing, from -9.2 to +7.6 ps at SS
-and from -12.3 to +14.2 ps at FF, in both modes.
+``flow/taa_tile/views.tcl``). The models expect a clock slew of 20 ps at the
+tile's ``clk`` pin, and their data slew axis reaches 640 ps. On the routed
+block of |top-run|, all pin checks of each session lie within 15 ps of flat
+timing, from -9.2 to +7.6 ps at SS and from -12.3 to +14.2 ps at FF, in both
+modes.
 
 Open items and estimates
 ------------------------
@@ -591,7 +592,7 @@ Open items and estimates
      - |top-run|
    * - hold of the hops into the collector, FF
      - holds by 14.3 ps (tile 0_3) in flat timing, the least margin of any
-       hop; hold inside the block passes at every corner (+3.0 ps at FF in
+       hop. Hold inside the block passes at every corner (+3.0 ps at FF in
        flat timing)
      - |top-run|
    * - hold margin inside the tile, FF
@@ -600,12 +601,16 @@ Open items and estimates
      - |tile-run|
    * - IR drop share of the chip's grid
      - none in the plan, 1.14% left by the measured figures
-     -
+     - ``runs/tile-route-1.rst``, |top-run|
    * - SRAM placement rule of the floorplan check
      - the pin logic of bitmap SRAMs 1 to 3 lies on the far side of their
        pin edge. Keep-outs in the SRAM columns mended those three at
        placement, but the top's global route did not close with them
      - |top-run|, ``runs/top-place-5.rst``
+   * - hand-off views
+     - ``make handoff`` has not yet run as a whole. Its check was seen to
+       fail on a missing and on an empty view
+     - not run
 
 .. list-table::
    :header-rows: 1

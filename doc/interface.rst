@@ -5,9 +5,7 @@ Ageratum-TAA interface
 activation vectors of eight tokens. Activations enter on a 256-bit port at the
 west edge, weights on a 256-bit port at the north edge, and 24-bit row sums
 leave on a 64-bit port at the east edge. Software controls passes over an
-AHB-Lite slave on the fabric clock. This document gives everything that can be
-seen at the ports and registers, and is meant to be enough to verify the block
-from.
+AHB-Lite slave on the fabric clock.
 
 Clocks and resets
 -----------------
@@ -62,9 +60,10 @@ is closed.
      - 51 ps
      - 41 ps
 
-The input and output windows of each port group are the specification's
-(section Chain hop budget and the port budgets that follow it), counted from
-these arrivals.
+The input and output budgets of each port group count from these arrivals.
+They are given in the Ageratum-TAA integration notes, section Port budgets,
+and the hop budget behind them in the Ageratum-TAA specification, section
+Chain hop budget.
 
 Data ports
 ----------
@@ -135,11 +134,11 @@ Test ports
    * - ``test_mode``
      - 1
      - in
-     - 0 in functional use; 1 enables every clock gate for scan
+     - 0 in functional use, 1 to enable every clock gate for scan
    * - ``scan_en``
      - 1
      - in
-     - shift enable of every scan chain; 0 in functional use
+     - shift enable of every scan chain, 0 in functional use
    * - ``scan_in``
      - 24
      - in
@@ -151,9 +150,9 @@ Test ports
      - chain outputs, numbered as ``scan_in``
 
 ``scan_en`` and ``test_mode`` must be 0 in functional use. ``scan_out`` is
-defined only while ``scan_en`` is 1, in the shift mode: in functional use it
-carries the state of the last flop of each chain and must not be sampled.
-Its setup is therefore not timed in functional mode; its hold is.
+defined only while ``scan_en`` is 1, in the shift mode. In functional use it
+carries the state of the last flop of each chain and must not be sampled, so
+its setup is not timed in functional mode, but its hold is.
 
 Matrix, passes and column chunks
 --------------------------------
@@ -201,10 +200,10 @@ pass, except that the last group of a pass ends with the pass and holds
 K mod 4 chunks when K is not a multiple of 4. Group numbering runs on across
 passes. For each chain and group:
 
-- the bitmap stream has 2n beats, for the n column chunks of the group;
+- the bitmap stream has 2n beats, for the n column chunks of the group
 - the sign stream is padded with zeros to a whole beat at the end of the
   group, so it has ceil(b / 256) beats for the b nonzero weights of that chain
-  in the group, and no beat at all if b = 0.
+  in the group, and no beat at all if b = 0
 
 Every beat of group g, to all eight destinations, must be sent before any beat
 of group g + 1. Within a group the eight destinations may be interleaved in
@@ -306,7 +305,8 @@ returns the written value.
      - ``CTRL``
      - W
      - 0
-     - [0] ``START``: writing 1 requests a pass of length ``PASS_LEN``; reads 0
+     - [0] ``START`` (writing 1 requests a pass of length ``PASS_LEN``, and
+       it reads 0)
    * - 0x04
      - ``PASS_LEN``
      - RW
@@ -365,12 +365,12 @@ Unused bits read 0 and writes to them are ignored.
 The slave answers with a two-cycle ERROR response, and the access has no
 effect, for:
 
-- an address at or above 0x20, or one that is not word aligned;
-- an access whose ``ahb_hsize`` is not 2;
-- a write to ``STATUS``, ``PASSES_STARTED``, ``PASSES_DONE`` or ``ID``;
-- a write of 0 or of more than 512 to ``PASS_LEN``;
+- an address at or above 0x20, or one that is not word aligned
+- an access whose ``ahb_hsize`` is not 2
+- a write to ``STATUS``, ``PASSES_STARTED``, ``PASSES_DONE`` or ``ID``
+- a write of 0 or of more than 512 to ``PASS_LEN``
 - a write with ``START`` set while ``CMD_BUSY``, ``COMPUTE_RESET`` or
-  ``STALE`` is set.
+  ``STALE`` is set
 
 A read of ``CTRL`` returns 0 with OKAY.
 
@@ -409,24 +409,26 @@ Fabric reset (``hresetn``)
   every cycle of the reset from the third ``hclk`` edge after ``hresetn``
   falls. A data phase that is pending when ``hresetn`` falls can hold it low
   until that edge, and the access is then abandoned. The raw reset reaches
-  only the reset synchronizer, so the slave cannot react to the pin sooner. The compute domain goes on, and passes that it holds run
-  to completion and send their results. ``STATUS.STALE`` is set by the reset
-  and clears once ``COMPUTE_BUSY`` reads 0. ``COMPUTE_BUSY`` reads 1 for the
-  first three ``hclk`` cycles after the fabric reset, so that a pass taken
-  just before the reset is seen before ``STALE`` clears. While ``STALE`` is set, ``START``
-  is refused with ERROR, and pass completions are not counted in
+  only the reset synchronizer, so the slave cannot react to the pin sooner.
+  The compute domain goes on, and passes that it holds run to completion and
+  send their results. ``STATUS.STALE`` is set by the reset and clears once
+  ``COMPUTE_BUSY`` reads 0. ``COMPUTE_BUSY`` reads 1 for the first three
+  ``hclk`` cycles after the fabric reset, so that a pass taken just before
+  the reset is seen before ``STALE`` clears. While ``STALE`` is set,
+  ``START`` is refused with ERROR, and pass completions are not counted in
   ``PASSES_DONE`` and raise no interrupt. A start command that was crossing is
   either taken by the compute domain before the reset reaches it, in which
   case the pass runs and is not counted, or dropped. The master can tell the
   two apart only by counting result beats.
 
-An access in the first cycle after ``hresetn`` rises is completed. Its address
-phase is captured, and the data phase has wait states until the register block
-has left reset, two ``hclk`` cycles and never more than three.
+  An access in the first cycle after ``hresetn`` rises is completed. Its
+  address phase is captured, and the data phase has wait states until the
+  register block has left reset, two ``hclk`` cycles and never more than
+  three.
 
 Both resets together
   Each behaves as above. The block is idle with empty rings after both have
-  ended, with STALE clear.
+  ended, with ``STALE`` clear.
 
 Requests that meet
 ------------------
@@ -444,8 +446,8 @@ Requests that meet
    * - write to ``PASS_LEN`` while a command crosses
      - the crossing command keeps the old value
    * - weight beat to a ring that is full
-     - ``wt_ready`` stays low until the ring has room; beats to other rings
-       wait behind it
+     - ``wt_ready`` stays low until the ring has room, and beats to other
+       rings wait behind it
    * - compute reset during a drain with ``res_ready`` low
      - ``res_valid`` falls with the reset, the buffered beats are dropped, and
        no beat of the aborted pass leaves after the reset
@@ -457,8 +459,8 @@ Throughput
 ----------
 
 A token chunk takes c cycles in every tile, where c is the largest, over the
-tile's four rows, of ceil(nonzeros / L) for L adder lanes per row, and at least
-1. The activation port therefore runs at about 0.45 transfers a cycle at 40%
-zero weights (Ageratum-TAA specification, section Throughput), and the result port
-needs 256 cycles a pass, which bounds passes shorter than about 15 column
-chunks.
+tile's four rows, of ceil(nonzeros / L) for L adder lanes per row, and at
+least 1. The activation port therefore runs at about 0.45 transfers a cycle
+at 40% zero weights (Ageratum-TAA specification, section Throughput), and the
+result port needs 256 cycles a pass, which bounds passes shorter than about
+15 column chunks.

@@ -6,9 +6,8 @@ ASAP7 for 1.0 GHz. It computes 64 rows of a ternary weight matrix against the
 INT8 activations of eight tokens, over up to 16,384 columns. The block is 16
 copies of one hardened tile, ``taa_tile``, in four chains of four, and a top
 level, ``taa_array``, with the ports, the register block, eight weight SRAMs
-and four chain feeders. What is seen at the ports and registers is in the
-interface document. This document describes how the block works inside, and
-the sizes, budgets, floorplan and clocking that follow from it.
+and four chain feeders. The ports and registers are specified in the
+Ageratum-TAA interface document.
 
 Names
 -----
@@ -22,10 +21,11 @@ Names
      - ``taa_tile`` (hardened, instances ``u_tile_C_T`` for chain C and
        position T from the west), ``taa_array`` (top)
    * - clocks
-     - ``clk`` compute, 1.0 GHz; ``hclk`` fabric, 500 MHz, asynchronous
+     - ``clk`` (compute, 1.0 GHz) and ``hclk`` (fabric, 500 MHz,
+       asynchronous)
    * - modes
-     - ``func``; ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1,
-       ``test_mode`` = 1)
+     - ``func``, and ``shift`` with both clocks at 100 MHz, ``scan_en`` = 1
+       and ``test_mode`` = 1
    * - resets
      - ``rst_n`` (compute), ``hresetn`` (fabric)
    * - sizing parameter
@@ -89,11 +89,12 @@ cycle f + 1 + T.
    * - ``west_wl_valid``
      - 1
      - ``east_wl_valid``
-     - a weight-load beat; cleared on the east side when it was for this tile
+     - a weight-load beat, cleared on the east side when it was for this tile
    * - ``west_wl_dest``
      - 2
      - ``east_wl_dest``
-     - number of tiles still to pass; 0 is for this tile, decremented to east
+     - number of tiles still to pass (0 for this tile), decremented on the
+       way east
    * - ``west_wl_kind``
      - 2
      - ``east_wl_kind``
@@ -109,7 +110,7 @@ cycle f + 1 + T.
    * - ``west_res_hop``
      - 2
      - ``east_res_hop``
-     - tiles passed since the beat was made; incremented in front of the
+     - tiles passed since the beat was made, incremented in front of the
        register
    * - ``west_res_data``
      - 64
@@ -197,7 +198,7 @@ Sequencer. The sequencer is free in a cycle when it holds no chunk, or holds
 one in its last cycle (k = c - 1). When it is free and the window is not
 empty, the oldest chunk moves into the operand register at the end of that
 cycle (a take), and k starts at 0. A taken chunk whose token is 0 starts a
-new column chunk: at that same edge the pending weight buffer becomes the
+new column chunk. At that same edge the pending weight buffer becomes the
 active buffer, and the chunk's cost is the pending buffer's cost. Any other
 chunk keeps the active buffer and its cost. A chunk taken at the end of
 cycle m is processed in cycles m + 1 to m + c.
@@ -244,13 +245,13 @@ rules below use the tile schedule above, with tile T in cycle f + 1 + T.
 Activation chunk. The next chunk of the chunk buffer goes out in cycle f when
 all of these hold:
 
-- the chunk is in the chunk buffer in cycle f - 1;
+- the chunk is in the chunk buffer in cycle f - 1
 - in every tile T, the window will hold fewer than three chunks in cycle
-  f + 1 + T, or one leaves it in that cycle;
+  f + 1 + T, or one leaves it in that cycle
 - for a chunk with token 0, all eight weight beats of its column chunk went
-  out in cycles before f;
+  out in cycles before f
 - for the chunk with token 0 of a pass's last column chunk, every drain command
-  of the previous pass went out in cycle f - 16 or earlier.
+  of the previous pass went out in cycle f - 16 or earlier
 
 Weight-load beat. The beats of each column chunk are sent in the order tile 0
 bitmap, tile 0 sign, tile 1 bitmap, and so on to tile 3 sign, and the column
@@ -463,18 +464,18 @@ flops and one of its fabric flops. Clock gates use ``ICGx1_ASAP7_75t_R`` behind
 Workload generator
 ------------------
 
-The bench and the reference model draw random weights and activations from the
-same generator, so that the model can predict the bench's cycle counts. It is
-xorshift32 (x ^= x << 13; x ^= x >> 17; x ^= x << 5, on 32 bits), seeded with a
-nonzero value. For weights, each column of each row draws one number u, and
-the weight is 0 when (u mod 1000) < 10 * zero percent, else -1 when bit 16 of
-u is set, else +1. The draw order is row-major: for row i = 0 to 63, for
+The testbench and the reference model draw random weights and activations from
+the same generator, so that the model can predict the testbench's cycle counts.
+It is xorshift32 on 32 bits (``x ^= x << 13``, then ``x ^= x >> 17``, then
+``x ^= x << 5``), seeded with a nonzero value. For weights, each column of
+each row draws one number u, and the weight is 0 when
+(u mod 1000) < 10 * zero percent, else -1 when bit 16 of u is set, else +1.
+The draw order is row-major, for row i = 0 to 63 and, within a row, for
 column 0 to 32K - 1. Activations then draw one number per chunk element, for
 j, token t and element e in stream order, and take its low 8 bits as a signed
-value.
-Each draw is the new state after the three shifts, so seed 1 gives 270369 and
-then 67634689. For several passes the generator runs on: the weights of pass
-0, its activations, then the weights of pass 1, and so on.
+value. Each draw is the new state after the three shifts, so seed 1 gives
+270369 and then 67634689. For several passes the generator runs on through
+the weights of pass 0, its activations, then the weights of pass 1, and so on.
 
 Throughput
 ----------
@@ -483,8 +484,8 @@ The reference model (``model/taa_model.py``) runs the schedule above cycle by
 cycle, with the activation port always offered, the weight rings always ahead
 and the result port always ready. The figure is the number of accepted
 activation chunks less one, divided by the cycles from the first acceptance to
-the last, over one pass of K = 512 at 40% zero weights. Seed 1 is the bench's
-workload.
+the last, over one pass of K = 512 at 40% zero weights. Seed 1 is the
+testbench's workload.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +553,9 @@ LANES is the value from 12 to 16 that brings the tile nearest to its planned
 29,000 cells, among the values for which the model gives at least 0.455 on all
 five weight sets. The counts below come from the flow's own synthesis of the
 tile (slow corner libraries, LVT, RVT and SLVT, plain flops mapped to
-``DFFHQNx1`` with an output inverter, no scan yet). The rates are the
-model's with the two-entry chunk buffer.
+``DFFHQNx1`` with an output inverter, no scan yet), recorded in
+``runs/lanes-sizing.rst``. The rates are the model's with the two-entry chunk
+buffer.
 
 .. list-table::
    :header-rows: 1
