@@ -205,3 +205,13 @@ column.
      - 24 (router, 10 of them the ``hclk`` root's rule spacing); sign-off's
        routing check 4; DRC deck 0
      - 42,310 own cells (synthesis), 9,293 um2
+   * - ``top-place-6``
+     - top, from the floorplan: register tree 25 ps ahead of the tiles' port
+       registers, routing keep-outs at the chain ends
+     - global route, stopped
+     - -83.9 (scan outputs); functional +20.1
+     - -1,078
+     - +4.8
+     - 0
+     - not routed
+     - 42,310 own cells (synthesis)

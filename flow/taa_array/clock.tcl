@@ -72,11 +72,21 @@ clock_balance $groups $delay "taps"
 
 # Balance against the tiles
 #
-# The top's flops that launch into tile 0 or capture from tile 3 must see the
-# edge when the tiles' port registers do: at the tile pin's arrival plus the
-# tile's own latency to its port registers (TOP_TILE_PORT_LATENCY, in ps at
-# the slow corner, from the tile's routed run). Delay buffers go in front of
-# whichever tree is early, where the two leave the shared trunk.
+# The top's flops that launch into tile 0 or capture from tile 3 see the
+# edge TOP_CLOCK_REGISTER_LEAD ps before the tiles' port registers do: at the
+# tile pin's arrival plus the tile's own latency to its port registers
+# (TOP_TILE_PORT_LATENCY, in ps at the slow corner, from the tile's routed
+# run), less the lead. Delay buffers go in front of whichever tree is early,
+# where the two leave the shared trunk.
+#
+# With the two balanced to the same edge (runs/top-route-8.rst), the top's
+# own flops spread from 437.9 to 505.2 ps at SS and the tiles' registers from
+# 405.0 to 460.6 ps, so the block's skew was 100.2 ps against 100 ps, set by
+# the top's latest flops. The hops into the collector held by 14.3 ps at FF,
+# those from the feeders by 52.0 ps. The lead takes the top's flops earlier
+# by about that much: the collector hops gain hold margin and the feeder hops
+# lose as much, and setup changes the other way on hops with at least 93 ps
+# of setup slack at SS.
 proc flops_through {net direction} {
   set found {}
   set pending [list $net]
@@ -130,16 +140,16 @@ proc tile_gap {tile_pins facing} {
     set tile_side [expr {$tile_side + [get_property $pin arrival_max_rise] / [llength $tile_pins]}]
   }
   set register_side [clock_mean $facing]
-  puts [format "clock: tile port registers at %.1f ps, the %d top flops facing them at %.1f ps" \
-    $tile_side [llength $facing] $register_side]
-  return [expr {$tile_side - $register_side}]
+  puts [format "clock: tile port registers at %.1f ps, the %d top flops facing them at %.1f ps, %.1f ps before them" \
+    $tile_side [llength $facing] $register_side [expr {$tile_side - $register_side}]]
+  return [expr {$tile_side - $::env(TOP_CLOCK_REGISTER_LEAD) - $register_side}]
 }
 
 set stage 25.0
 set gap [tile_gap $tile_pins $facing]
 for {set round 0} {abs($gap) >= 0.7 * $stage} {incr round} {
   if {$round == 6} {
-    error "clock: trees still [format %.1f $gap] ps apart after six rounds of delay buffers"
+    error "clock: trees still [format %.1f $gap] ps from their lead after six rounds of delay buffers"
   }
   set branch [$block findInst [expr {$gap > 0 ? "clk_register_root" : "clk_htree_centre"}]]
   lassign [$branch getLocation] x y

@@ -74,6 +74,7 @@ export TOP_CLOCK_LEAF_SIZE    = 24
 export TOP_CLOCK_GATES_PER_TAP = 12
 export TOP_CLOCK_LEAF_SPAN    = 50
 export TOP_TILE_PORT_LATENCY  = 216
+export TOP_CLOCK_REGISTER_LEAD = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
@@ -103,12 +104,13 @@ export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 # during the repair. A pin's uncertainty replaces its clock's 8 ps, so 17 ps
 # gives them 9 ps more margin than the rest. The platform's fill cells are
 # not passed to this stage, so they are named here. Each round extracts,
-# repairs and routes again what it changed; the second mends what the first
-# round's own routing made longer.
+# repairs and routes again what it changed; a later round mends what the
+# round before it made longer in its own routing, and runs only while a
+# setup, hold or slew miss is left.
 export TOP_ECO_SLEW_MARGIN     = 10
 export TOP_ECO_SETUP_MARGIN    = 8
 export TOP_ECO_HOLD_MARGIN     = 6
 export TOP_ECO_HOP_HOLD_UNCERTAINTY = 17
 export TOP_ECO_CLOCK_SLEW      = 50
 export TOP_ECO_FILL_CELLS      = $(FILL_CELLS)
-export TOP_ECO_ROUNDS          = 2
+export TOP_ECO_ROUNDS          = 3

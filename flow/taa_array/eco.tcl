@@ -5,8 +5,8 @@
 # later than estimated, and some nets are routed longer. We extract the
 # routed top, repair slew, setup and hold on those parasitics, and route
 # again only the nets that the repairs touched. The second route makes some
-# of the repaired nets longer again, so the round runs TOP_ECO_ROUNDS times,
-# each on a new extraction.
+# of the repaired nets longer again, so the round runs up to TOP_ECO_ROUNDS
+# times, each on a new extraction.
 #
 # The detailed router's first call (eco_route_start) must come before the
 # repairs. Renaming a net between its calls made it take the renamed nets
@@ -78,6 +78,20 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   set_propagated_clock [all_clocks]
 
   eco_summary "round $round, before"
+
+  # A later round runs only while something is left to mend: the first
+  # round's repair changed 1,302 cells on the build of runs/top-route-8.rst,
+  # the second 68, and the second round's own route then left one setup path
+  # at -6.3 ps.
+  if {$round > 1} {
+    set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+    set slews [sta::max_slew_violation_count]
+    if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+      puts [format "eco: round %d not needed, setup %.1f ps, hold %.1f ps, no slew miss" $round $setup $hold]
+      break
+    }
+  }
 
   # Cells as routed, to tell the ones that the repairs add, resize or move
   set before [dict create]

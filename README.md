@@ -25,10 +25,14 @@ buffer 0), and sign-off's routing check finds 4 markers where the top's
 router meets the edges of tiles 2_0 and 2_3. Every miss is in
 `signoff/pending`.
 
-The flow has moved on since that build in one point: the tile's repair
-after routing now routes only the nets that it touched
-(`runs/tile-eco-trial.rst`), which has not been through a full build of
-both levels yet. Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
+The flow has moved on since that build, and no full build of both levels
+has run on it yet. The tile's repair after routing now routes only the nets
+that it touched (`runs/tile-eco-trial.rst`). The top's register tree is
+balanced to reach the flops that face the tiles 25 ps before the tiles' port
+registers, for the block's clock skew and the collector hops' hold margin.
+M7 and M2 are kept clear at the tile edges where the routing markers stood,
+and the repair after routing runs a third round while a miss is left. Those
+three changes passed global route with no overflow (`runs/top-place-6.rst`). Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
 took the top's own placed paths from -14.7 ps to +9.9 ps and mended the
 SRAM rule for bitmap SRAMs 1 to 3, but the top's global route then kept 16
 overflows at the east edge of tile 2_3, so they are not in the flow.
