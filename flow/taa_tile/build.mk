@@ -47,13 +47,18 @@ tile-early:
 # Tile views for the top
 #
 # The top reads the tile's LEF and one Liberty model per corner, from the
-# routed tile when it is newer than the placed one, else from the placed. Each model is
+# routed tile when no stage's digest is newer than it, else from the placed
+# one. The databases' own dates cannot tell, because an unchanged stage gets
+# its results stamped anew: the placed tile then looked newer than the routed
+# one, and a top was built on the placed tile's models (no clock tree,
+# 1,247 fF on clk). A change of source writes the views again. Each model is
 # written in a session with only its own corner loaded, because with several
 # loaded every model gets the slow clock-to-output. write_timing_model
 # leaves out the derates and the earliest clock-to-output, so
 # flow/taa_tile/model_arcs.tcl adds both to each model. The top may read the
 # views at any time, so they are written apart and replaced together.
-TILE_VIEW_SOURCE ?= $(shell test $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb && echo 6_final || echo 3_place)
+TILE_VIEW_SOURCE ?= $(shell test -s $(TILE_RESULTS)/6_final.odb && \
+	test -z "$$(find $(BUILD)/taa_tile/digest -name '*.md5' -newer $(TILE_RESULTS)/6_final.odb)" && echo 6_final || echo 3_place)
 TILE_VIEW_NAMES  := taa_tile.lef taa_tile_slow.lib taa_tile_typ.lib taa_tile_fast.lib
 TILE_VIEW_DIR    := $(BUILD)/taa_tile/views
 
@@ -69,7 +74,7 @@ write_view = $(call orfs,taa_tile) run RUN_SCRIPT=$(CURDIR)/flow/taa_tile/views.
 	VIEW=$(1) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(TILE_VIEW_DIR) \
 	CORNER=$(2) CORNERS= RUN_LOG_NAME_STEM=views_$(1) >/dev/null
 
-$(TILE_RESULTS)/taa_tile.views: $(view_inputs)
+$(TILE_RESULTS)/taa_tile.views: $(view_inputs) $(if $(filter-out $(TILE_VIEW_SOURCE),$(shell cat $(TILE_RESULTS)/taa_tile.views 2>/dev/null)),FORCE)
 	rm -rf $(TILE_VIEW_DIR)
 	mkdir -p $(TILE_VIEW_DIR)
 	$(call write_view,lef,WC)
