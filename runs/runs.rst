@@ -208,10 +208,10 @@ column.
    * - ``top-place-6``
      - top, from the floorplan: register tree 25 ps ahead of the tiles' port
        registers, routing keep-outs at the chain ends
-     - global route, stopped
-     - -83.9 (scan outputs); functional +20.1
+     - detailed route, stopped there
+     - -83.9 (scan outputs); functional +20.1 (global route)
      - -1,078
      - +4.8
      - 0
-     - not routed
+     - 0 (router)
      - 42,310 own cells (synthesis)

@@ -1,5 +1,5 @@
-Top level, clock lead and chain-end keep-outs, to global route
-===============================================================
+Top level, clock lead and chain-end keep-outs, to detailed route
+=================================================================
 
 Three changes were made for the open items of ``runs/top-route-8.rst`` and
 tried from the floorplan to global route before the full build:
@@ -81,9 +81,24 @@ pins of the register block under the flow's maximum delay, which sign-off
 holds constant in functional mode. Their figures were not compared with
 ``top-route-6``, whose log of this stage was not kept.
 
+Detailed route
+--------------
+
+The route stage then ran alone on that global route (ORFS ``do-5_2_route``,
+``NUM_CORES=6``, at low priority beside the release build). It took 63.5
+minutes and 24.1 GB, and ended with no marker:
+
+::
+
+    [INFO DRT-0195] Start 32nd stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+``top-route-6`` had ended this stage with 6 markers after its last pass,
+all at the tiles' edges.
+
 Not checked here
 ----------------
 
-Detailed routing, the repair after routing and sign-off were not run on
-this trial. Whether the keep-outs clear the markers, and what the lead does
-to the routed clock, is for the next full build to show.
+The repair after routing, the GDS and sign-off were not run on this trial.
+What the lead does to the routed clock, and whether the repair's own
+routing keeps the chain ends clean, is for the next full build to show.

@@ -31,8 +31,10 @@ that it touched (`runs/tile-eco-trial.rst`). The top's register tree is
 balanced to reach the flops that face the tiles 25 ps before the tiles' port
 registers, for the block's clock skew and the collector hops' hold margin.
 M7 and M2 are kept clear at the tile edges where the routing markers stood,
-and the repair after routing runs a third round while a miss is left. Those
-three changes passed global route with no overflow (`runs/top-place-6.rst`). Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
+and the repair after routing runs a third round while a miss is left. With them
+the top's global route had no overflow and its detailed route ended with
+no marker (`runs/top-place-6.rst`), where the build of `runs/top-route-6.rst`
+ended with 6. Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
 took the top's own placed paths from -14.7 ps to +9.9 ps and mended the
 SRAM rule for bitmap SRAMs 1 to 3, but the top's global route then kept 16
 overflows at the east edge of tile 2_3, so they are not in the flow.
