@@ -215,3 +215,14 @@ column.
      - 0
      - 0 (router)
      - 42,310 own cells (synthesis)
+   * - ``tile-route-3``
+     - tile, from an empty build folder, repair after routing on only the
+       nets that it touched
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +39.7
+     - 0
+     - +3.3
+     - 0
+     - 0 (router before the finish; 252 on the root nets' rule after it);
+       DRC deck 0
+     - 44,693 placed cells, 6,306 um2

@@ -20,15 +20,15 @@ taa_tile,bench_cycles,8718
 taa_tile,bench_tile_chunks_per_cycle,0.4852
 taa_tile,bench_workload_end_ns,8515.5
 taa_tile,bench_workload_start_ns,76.5
-taa_tile,cell_area_um2,6305.59
+taa_tile,cell_area_um2,6305.51
 taa_tile,core_area_um2,10464
 taa_tile,die_area_um2,10923.5
 taa_tile,excepted_endpoints,0
 taa_tile,exceptions,4
-taa_tile,hold_slack_ns,0.003042
+taa_tile,hold_slack_ns,0.003347
 taa_tile,period_ns,1
-taa_tile,power_mw,17.1282
-taa_tile,setup_slack_ns,0.040412
+taa_tile,power_mw,17.1351
+taa_tile,setup_slack_ns,0.039658
 taa_tile,synth_cells,37680
 taa_tile,timed_endpoints,28880
-taa_tile,wire_length_um,302652
+taa_tile,wire_length_um,302761

@@ -10,9 +10,12 @@ feeders, the result collector and an AHB-Lite register block on its own
 
 ![Routed taa_array](runs/taa_array_routed.png)
 
-The block is **not signed off**. The tile is: its full `signoff run` on the
-routed tile ends `SIGNOFF PASS taa_tile: 27 passed` (commit `c87fd6b`), and
-the scan shift simulation passes on all four chains of the routed netlist.
+The block is **not signed off**. The tile is: built from an empty build
+folder with the current flow (`runs/tile-route-3.rst`, tile inputs of commit
+`25293ba`, unchanged since), its full `signoff run` ends `SIGNOFF PASS
+taa_tile: 27 passed`. On the tile of `runs/tile-route-2.rst`, which the top's
+last build holds, the scan shift simulation passes on all four chains of the
+routed netlist.
 The top's last build (`runs/top-route-8.rst`) keeps the routed top of
 `runs/top-route-6.rst` and runs the finish with the repair after routing in
 two rounds, each of which extracts the routed top, repairs it and routes
@@ -46,8 +49,10 @@ test.
 ## Targets and results
 
 Figures come from the runs recorded in `runs/`. The tile's come from its
-full sign-off run after the ECO stage (`runs/tile-route-2.rst`, flow of
-commit `387451a`, tile RTL unchanged since commit `85ce988`). The top's come
+full sign-off run on the tile built from an empty build folder
+(`runs/tile-route-3.rst`, tile inputs of commit `25293ba`, tile RTL unchanged
+since commit `85ce988`). The top's last build holds the tile of
+`runs/tile-route-2.rst`, whose figures are within 1 ps of these. The top's come
 from the build of `runs/top-route-8.rst` (RTL of commit `5f7c29b`, placement
 and routing of `runs/top-route-6.rst`, finish of commit `a2b6b16`) and its
 full sign-off run, whose figures are recorded in `runs/signoff.csv`, and
@@ -70,8 +75,8 @@ tile's views, the top's own paths reach -20.7 ps.
 | Lanes per row | 8 to 16, planned 12 | 13, by the sizing rule | runs/lanes-sizing.rst |
 | Tile cells | planned 29,000, sign-off allows 58,000 | 37,680 synthesized, 44,694 routed | tile sign-off run |
 | Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
-| Compute clock, tile, SS | 1.0 GHz | setup +40.4 ps, routed and extracted | tile sign-off run |
-| Hold, tile, FF | 0 ps | +3.0 ps, routed and extracted | tile sign-off run |
+| Compute clock, tile, SS | 1.0 GHz | setup +39.7 ps, routed and extracted | tile sign-off run |
+| Hold, tile, FF | 0 ps | +3.3 ps, routed and extracted (+6.4 ps TT, +9.3 ps SS) | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
 | Compute clock, top, SS | 1.0 GHz | setup -6.3 ps on 2 endpoints (the weight port's skid read pointer into write buffer 0's data), +134.6 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
 | Hold, top, FF | 0 ps | +6.0 ps, TT +10.2 ps and SS +15.2 ps; flat through the tiles +3.0 ps, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +14.3 ps | top sign-off run; `make flat-timing` |
@@ -79,7 +84,7 @@ tile's views, the top's own paths reach -20.7 ps.
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
 | SLVT share | at most 25% per level | tile 21.8%, top 10.6% (routed) | `make cell-mix` |
-| Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216 ps at the port registers, skew 48 ps | tile sign-off run |
+| Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216.5 ps at the port registers, skew 47.4 ps | tile sign-off run |
 | Block clock, root to flop | at most 595 ps, skew 100 ps | latest 505.2 ps at SS over all 124,345 registers through the tiles, skew 100.2 ps (fails by 0.2 ps); the top's own flops at 477.1 ps mean with 67.4 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
 | Clock slew at the top's flops | at most 60 ps | 40.7 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
