@@ -226,3 +226,13 @@ column.
      - 0 (router before the finish; 252 on the root nets' rule after it);
        DRC deck 0
      - 44,693 placed cells, 6,306 um2
+   * - ``top-route-9``
+     - top of the release build, from synthesis on the tile of
+       ``tile-route-3``: register tree lead, chain-end keep-outs
+     - detailed route; finish running when recorded
+     - -40.4 (scan outputs, global route); functional +20.1
+     - -91
+     - -18.3 (global route)
+     - 0
+     - 4 (router, one net at tile 2_3's east edge)
+     - not counted yet

@@ -1,0 +1,73 @@
+Top level of the release build
+==============================
+
+The top of the build from an empty build folder, on the routed tile of
+``runs/tile-route-3.rst``, run as ``make top-views NUM_CORES=12
+SIGNOFF_CORES=12`` in the clone of that build. Its top inputs are those of
+commit ``45d0a66``, with the register tree's lead, the chain-end keep-outs
+and up to three rounds of repair after routing (``runs/top-place-6.rst``).
+This record was written while the finish was still running; the figures
+after detailed routing are not in it yet.
+
+A first start of this build read the tile's models from the placed tile
+and was stopped at the tree (``runs/tile-route-3.rst``, section Views).
+This one started again from synthesis once the views came from the routed
+tile (commit ``1f9a49a``).
+
+Tree
+----
+
+::
+
+    clock: tile port registers at 559.0 ps, the 1805 top flops facing them at 538.7 ps, 20.3 ps before them
+    clock: clk at the slow corner, 12601 flops from 480.8 to 527.5 ps, mean 501.9 ps
+    clock: hclk at the slow corner, 102 flops from 78.1 to 80.2 ps, mean 79.2 ps
+
+No delay buffer went in front of either tree, as in the trial. The tree
+step inserted 6,708 hold buffers.
+
+Global route
+------------
+
+No overflow (16.22% of the resources used). The stage took 64 minutes,
+most of it in the hold repairs, which run on one thread:
+
+::
+
+    route: slow setup worst slack -40.4 ps, total negative slack -91.4 ps
+    route: fast hold worst slack -18.3 ps, total negative slack -32.5 ps
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+
+The setup misses are ``scan_out[13]`` to ``[15]``, which sign-off leaves
+untimed in functional mode; the worst register endpoint is +20.1 ps. The
+last hold repair found 918 endpoints under its 5 ps margin, but the worst
+of them, ``u_res_collect/in_data[1][55]`` (-7.4 ps, a hop from tile 1_3
+into the collector), did not improve with any buffer that it tried, and
+the repair kept 14 buffers. In the trial on the views of
+``runs/tile-route-2.rst`` the same repair inserted 1,192 buffers and ended
+at +4.8 ps. The worst hold endpoint, -18.3 ps, is the scan input of a flop
+in feeder 2's sign store. The repair after routing repairs hold on the
+extracted top, with 17 ps of hold uncertainty on the collector's flops.
+Why the repair here could not mend the collector hop was not traced.
+
+Detailed route
+--------------
+
+32 minutes at 12 threads and 25.7 GB, ending with 4 markers after the
+60th pass, all on one net at the east edge of tile 2_3:
+
+::
+
+    violation type: Short
+            srcs: inst:u_tile_2_3 net:net22276
+            bbox = (383.7490, 324.0960) - (385.0740, 324.1200) on Layer M4
+    violation type: Short
+            srcs: net:VDD net:net22276
+            bbox = (378.9970, 323.9680) - (383.7950, 324.0000) on Layer M6
+
+The net drops from M7 onto M6 at x = 379.0 um, 6 um inside the tile and
+beyond the keep-out's 1 um, and runs on M6 and M5 through the tile's
+obstruction to its pin on M4. In the trial the same stage ended with no
+marker. The repair after routing routes the nets of the router's markers
+again.

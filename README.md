@@ -184,9 +184,16 @@ Open, with the items that `signoff/pending` lists:
 - **Release and hand-off.** `make handoff` builds every hand-off view
   into `build/handoff/`, and its check was seen to fail on a missing and
   on an empty view, but the whole target has not yet run. No release has
-  been made: it needs one `make signoff` from an empty `build/`, which
-  rebuilds both levels with the new floorplan and the tile's new repair
-  stage, then `make handoff`. That is longer than one working session.
+  been made. The release build from an empty `build/` is under way in a
+  clone of its own: the tile is built and signs off
+  (`runs/tile-route-3.rst`), and the top had passed detailed routing with
+  4 router markers on one net at tile 2_3's east edge when this was
+  written (`runs/top-route-9.rst`). Its first start built the top on the
+  placed tile's models, because bringing the tile's placement up to date
+  made the placed database look newer than the routed one; the views now
+  follow the stage digests instead. The build's `signoff run` of the top,
+  the own checks, `make handoff` and `signoff run --release` of both
+  levels are still to run.
 - The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
   pin logic is centred on the far side of the pin edge (listed as
   `top_check_srams`). Keep-outs in the SRAM columns mended those three at
