@@ -174,7 +174,17 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   puts "eco: [llength $held_nets] clock and scan enable nets held"
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+
+  # Hold to its margin in the first round, and later only where it misses.
+  # On the release build, OpenROAD crashed (signal 11) in the second round's
+  # hold repair, which was taking 48 endpoints from +4.2 ps towards the
+  # margin.
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  if {$round == 1 || $hold < 0} {
+    repair_timing -hold -hold_margin [expr {$round == 1 ? $::env(TOP_ECO_HOLD_MARGIN) : 0}] -verbose
+  } else {
+    puts [format "eco: round %d, hold %.1f ps at FF, not repaired" $round $hold]
+  }
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
