@@ -6,8 +6,8 @@ The top of the build from an empty build folder, on the routed tile of
 SIGNOFF_CORES=12`` in the clone of that build. Its top inputs are those of
 commit ``45d0a66``, with the register tree's lead, the chain-end keep-outs
 and up to three rounds of repair after routing (``runs/top-place-6.rst``).
-This record was written while the finish was still running; the figures
-after detailed routing are not in it yet.
+This record was written while the finish was running for the second
+time; the figures after the repair after routing are not in it yet.
 
 A first start of this build read the tile's models from the placed tile
 and was stopped at the tree (``runs/tile-route-3.rst``, section Views).
@@ -71,3 +71,34 @@ beyond the keep-out's 1 um, and runs on M6 and M5 through the tile's
 obstruction to its pin on M4. In the trial the same stage ended with no
 marker. The repair after routing routes the nets of the router's markers
 again.
+
+Repair after routing, first start
+---------------------------------
+
+The finish's repair (commit ``45d0a66``) read the routed top at -54.2 ps of
+setup and -26.5 ps of hold, with slew misses up to 444 ps in feeder 1, all
+in the west strip:
+
+::
+
+    eco: round 1, before, slow setup worst slack -54.2 ps, total negative slack -573.2 ps
+    eco: round 1, before, fast hold worst slack -26.5 ps, total negative slack -673.9 ps
+    eco: 1472 new, resized or moved cells; 2863 nets to route again, 6 of them from the router's markers and 0 clock nets (round 1)
+    eco: round 1, router pass 7 -1 8 128 128 800 0.99 0 0 leaves 23 markers
+    eco: round 2, before, slow setup worst slack -109.7 ps, total negative slack -235.4 ps
+    eco: round 2, before, fast hold worst slack 5.0 ps, total negative slack 0.0 ps
+
+The first round's own routing of 2,863 nets left setup worse than it found
+it (-109.7 ps, the write buffers' data again), and the second round's setup
+repair took it to +11.8 ps. Its hold repair then stopped OpenROAD with
+signal 11, 38 minutes into the stage, while it took 48 endpoints from
++4.2 ps towards the 6 ps margin:
+
+::
+
+    Signal 11 received
+    Command terminated by signal 11
+    make: *** [flow/taa_array/build.mk:50: top-final] Error 1
+
+Rounds after the first now repair hold only where it misses (commit
+``d804827``), and the finish was started again on the same routed top.

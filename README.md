@@ -186,9 +186,11 @@ Open, with the items that `signoff/pending` lists:
   on an empty view, but the whole target has not yet run. No release has
   been made. The release build from an empty `build/` is under way in a
   clone of its own: the tile is built and signs off
-  (`runs/tile-route-3.rst`), and the top had passed detailed routing with
-  4 router markers on one net at tile 2_3's east edge when this was
-  written (`runs/top-route-9.rst`). Its first start built the top on the
+  (`runs/tile-route-3.rst`), and the top has passed detailed routing with
+  4 router markers on one net at tile 2_3's east edge
+  (`runs/top-route-9.rst`). Its finish stopped once with signal 11 in the
+  second round of the repair after routing, and was running again on
+  commit `d804827` when this was written. Its first start built the top on the
   placed tile's models, because bringing the tile's placement up to date
   made the placed database look newer than the routed one; the views now
   follow the stage digests instead. The build's `signoff run` of the top,
