@@ -229,8 +229,8 @@ column.
    * - ``top-route-9``
      - top of the release build, from synthesis on the tile of
        ``tile-route-3``: register tree lead, chain-end keep-outs
-     - detailed route; finish stopped by signal 11 in the second repair
-       round and started again
+     - detailed route; the finish stopped twice in the repair after
+       routing (signal 11 in round 2, then RSZ-0074 in round 3)
      - -40.4 (scan outputs, global route); functional +20.1
      - -91
      - -18.3 (global route)

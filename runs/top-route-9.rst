@@ -6,8 +6,9 @@ The top of the build from an empty build folder, on the routed tile of
 SIGNOFF_CORES=12`` in the clone of that build. Its top inputs are those of
 commit ``45d0a66``, with the register tree's lead, the chain-end keep-outs
 and up to three rounds of repair after routing (``runs/top-place-6.rst``).
-This record was written while the finish was running for the second
-time; the figures after the repair after routing are not in it yet.
+The finish has not completed yet: its second start ended in the third
+round of the repair after routing, as below, and no GDS or sign-off exists
+for this top.
 
 A first start of this build read the tile's models from the placed tile
 and was stopped at the tree (``runs/tile-route-3.rst``, section Views).
@@ -102,3 +103,26 @@ signal 11, 38 minutes into the stage, while it took 48 endpoints from
 
 Rounds after the first now repair hold only where it misses (commit
 ``d804827``), and the finish was started again on the same routed top.
+
+Repair after routing, second start
+----------------------------------
+
+Commit ``d804827`` ran the same two first rounds, and the second round left
+hold unrepaired at +4.2 ps, changed 5 cells and routed 12 nets again, 11 of
+them for the router's markers (28 router markers after it). The third
+round started with setup and hold met, but with the slew misses that the
+first round had left in feeders 0 and 1, and its slew repair stopped at
+once:
+
+::
+
+    eco: round 3, before, slow setup worst slack 4.6 ps, total negative slack 0.0 ps
+    eco: round 3, before, fast hold worst slack 5.0 ps, total negative slack 0.0 ps
+    u_feeder_1/_812_/A                    320.00  444.06 -124.06 (VIOLATED)
+    u_feeder_1/chain_act_data[58]$_DFF_P_/SI  320.00  394.51  -74.51 (VIOLATED)
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_feeder_3/u_weights/u_sign/_2831_/Y' and net 'u_feeder_3/u_weights/u_sign/_1603_' ...
+
+The 444 ps pin was at the same slew before the first round, so the first
+round's slew repair did not mend it; why was not traced. A later round whose
+slew repair cannot start now ends the rounds with the last round's result
+(commit of this record). That change has not run yet.

@@ -172,7 +172,23 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     }
   }
   puts "eco: [llength $held_nets] clock and scan enable nets held"
-  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+
+  # A later round that cannot start its slew repair ends the rounds with the
+  # last one's result. On the release build the third round stopped at once
+  # (RSZ-0074, no tree from the global routes of a feeder 3 net), with setup
+  # at +4.6 ps and hold at +5.0 ps from the second.
+  if {[catch {repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose} message]} {
+    if {$round == 1} {
+      error $message
+    }
+    puts "eco: round $round, slew repair stopped ($message), so the rounds end here"
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    unset_clock_uncertainty -hold $hop_clocks
+    global_route -end_incremental -allow_congestion
+    break
+  }
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 
   # Hold to its margin in the first round, and later only where it misses.

@@ -188,9 +188,13 @@ Open, with the items that `signoff/pending` lists:
   clone of its own: the tile is built and signs off
   (`runs/tile-route-3.rst`), and the top has passed detailed routing with
   4 router markers on one net at tile 2_3's east edge
-  (`runs/top-route-9.rst`). Its finish stopped once with signal 11 in the
-  second round of the repair after routing, and was running again on
-  commit `d804827` when this was written. Its first start built the top on the
+  (`runs/top-route-9.rst`). Its finish has not completed. It stopped with
+  signal 11 in the second round of the repair after routing, and then, with
+  that round's hold repair left out, in the third round's slew repair
+  (RSZ-0074), with setup at +4.6 ps and hold at +5.0 ps in the repair's own
+  timing and slew misses up to 444 ps left in feeder 1. The stage now ends
+  the rounds when a later round's slew repair cannot start; that has not
+  run yet. Its first start built the top on the
   placed tile's models, because bringing the tile's placement up to date
   made the placed database look newer than the routed one; the views now
   follow the stage digests instead. The build's `signoff run` of the top,
