@@ -106,11 +106,13 @@ export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 # not passed to this stage, so they are named here. Each round extracts,
 # repairs and routes again what it changed; a later round mends what the
 # round before it made longer in its own routing, and runs only while a
-# setup, hold or slew miss is left.
+# setup, hold or slew miss is left. A net that the slew repair leaves over
+# the limit gets a buffer of TOP_ECO_SLEW_BUFFER.
 export TOP_ECO_SLEW_MARGIN     = 10
+export TOP_ECO_SLEW_BUFFER     = BUFx4f_ASAP7_75t_SL
 export TOP_ECO_SETUP_MARGIN    = 8
 export TOP_ECO_HOLD_MARGIN     = 6
 export TOP_ECO_HOP_HOLD_UNCERTAINTY = 17
 export TOP_ECO_CLOCK_SLEW      = 50
 export TOP_ECO_FILL_CELLS      = $(FILL_CELLS)
-export TOP_ECO_ROUNDS          = 3
+export TOP_ECO_ROUNDS          = 4

@@ -54,6 +54,100 @@ proc eco_summary {when} {
   report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 }
 
+# Slew misses that the slew repair leaves
+#
+# repair_design models a net by its global route, so a net that the
+# detailed router took round a crowded strip keeps its slew miss: on the
+# release build, a scan flop's QN in feeder 1 drove a pin 47 um away at
+# 444 ps, and the repair left it in every round. Each such net gets a buffer
+# of its own. Where the driver's own pin misses, the buffer stands at the
+# driver and takes every load; else it stands halfway to the loads that
+# miss and takes those. The next round's extraction judges the result.
+proc cell_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc slew_buffers {round} {
+  set file $::env(OBJECTS_DIR)/6_eco_slew_$round.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set missing {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line - name]} {
+      error "eco: unparsed line in $file: $line"
+    }
+    if {[string first / $name] < 0} {
+      puts "eco: slew miss on port $name left to the repair"
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      error "eco: no timing pin for $name in $file"
+    }
+    lappend missing $pin
+  }
+  set nets [dict create]
+  foreach pin $missing {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend nets [$net getName] [[sta::sta_to_db_pin $pin] getName]
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      puts "eco: slew miss on net $name left to the repair (no cell driver, held or not a signal net)"
+      continue
+    }
+    set far {}
+    set driver_misses 0
+    foreach pin $pins {
+      if {$pin eq [$driver getName]} {
+        set driver_misses 1
+      } else {
+        lappend far [[ord::get_db_block] findITerm $pin]
+      }
+    }
+    lassign [cell_centre $driver] x y
+    set sta_net [get_nets -of_objects [get_pins [$driver getName]]]
+    if {$driver_misses || [llength $far] == 0} {
+      set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+      set where driver
+    } else {
+      set loads [lmap iterm $far {get_pins [$iterm getName]}]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $far {
+        lassign [cell_centre $iterm] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set x [expr {($x + $sum_x / [llength $far]) / 2}]
+      set y [expr {($y + $sum_y / [llength $far]) / 2}]
+      set where halfway
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set net_args [expr {[llength $loads] > 1 ? [list -net $sta_net] : {}}]
+    insert_buffer {*}$net_args -load_pins $loads \
+      -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer_$round -net_name slew_net_$round
+    puts [format "eco: net %s, slew miss at %d pins, buffer at the %s (%.1f, %.1f) for %d loads" $name \
+      [llength $pins] $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
+    incr count
+  }
+  puts "eco: round $round, [llength $missing] pins over the slew limit, $count nets buffered"
+  return $count
+}
+
 # Paths that sign-off does not time
 #
 # The flow's SDC leaves scan_en and test_mode free, so that shift paths get
@@ -177,29 +271,39 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   # last one's result. On the release build the third round stopped at once
   # (RSZ-0074, no tree from the global routes of a feeder 3 net), with setup
   # at +4.6 ps and hold at +5.0 ps from the second.
+  #
+  # Should it stop, the round buffers the nets that miss and routes them,
+  # with no timing repair, and is the last.
+  set last_round [expr {$round == $::env(TOP_ECO_ROUNDS)}]
   if {[catch {repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose} message]} {
     if {$round == 1} {
       error $message
     }
-    puts "eco: round $round, slew repair stopped ($message), so the rounds end here"
-    foreach net $held_nets {
-      $net setDoNotTouch 0
+    puts "eco: round $round, slew repair stopped ($message)"
+    if {[slew_buffers $round] == 0} {
+      puts "eco: round $round, nothing to route, so the rounds end here"
+      foreach net $held_nets {
+        $net setDoNotTouch 0
+      }
+      unset_clock_uncertainty -hold $hop_clocks
+      global_route -end_incremental -allow_congestion
+      break
     }
-    unset_clock_uncertainty -hold $hop_clocks
-    global_route -end_incremental -allow_congestion
-    break
-  }
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-
-  # Hold to its margin in the first round, and later only where it misses.
-  # On the release build, OpenROAD crashed (signal 11) in the second round's
-  # hold repair, which was taking 48 endpoints from +4.2 ps towards the
-  # margin.
-  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-  if {$round == 1 || $hold < 0} {
-    repair_timing -hold -hold_margin [expr {$round == 1 ? $::env(TOP_ECO_HOLD_MARGIN) : 0}] -verbose
+    set last_round 1
   } else {
-    puts [format "eco: round %d, hold %.1f ps at FF, not repaired" $round $hold]
+    slew_buffers $round
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+
+    # Hold to its margin in the first round, and later only where it misses.
+    # On the release build, OpenROAD crashed (signal 11) in the second round's
+    # hold repair, which was taking 48 endpoints from +4.2 ps towards the
+    # margin.
+    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+    if {$round == 1 || $hold < 0} {
+      repair_timing -hold -hold_margin [expr {$round == 1 ? $::env(TOP_ECO_HOLD_MARGIN) : 0}] -verbose
+    } else {
+      puts [format "eco: round %d, hold %.1f ps at FF, not repaired" $round $hold]
+    }
   }
   foreach net $held_nets {
     $net setDoNotTouch 0
@@ -299,6 +403,9 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round"
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
+  if {$last_round} {
+    break
+  }
 }
 
 filler_placement $::env(TOP_ECO_FILL_CELLS)
