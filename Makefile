@@ -152,12 +152,13 @@ ci:
 
 # Sign-off of every level, then the project's own checks. Both levels are
 # built to GDS first, the tile with its hand-off views. Every check runs, and
-# the target fails if any of them did.
+# the target fails if any of them did. Each level's figures go to
+# runs/signoff.csv.
 signoff-tile:
-	signoff run -j $(SIGNOFF_CORES) signoff/taa_tile.toml --out build/signoff/taa_tile
+	signoff run -j $(SIGNOFF_CORES) signoff/taa_tile.toml --record --out build/signoff/taa_tile
 
 signoff-top:
-	signoff run -j $(SIGNOFF_CORES) signoff/taa_array.toml --out build/signoff/taa_array
+	signoff run -j $(SIGNOFF_CORES) signoff/taa_array.toml --record --out build/signoff/taa_array
 
 signoff:
 	$(MAKE) --no-print-directory tile-handoff
