@@ -21,14 +21,23 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
 
 # Parasitics
 #
-# The routed tile takes sign-off's extraction of this corner when it was
-# made from this database, so that the models and flat timing see the same
-# wires. A tile routed again since then falls back to the flow's own SPEF.
+# The routed tile takes sign-off's extraction of this corner when sign-off
+# read this database, by its SHA-256 in sign-off's report, so that the
+# models and flat timing see the same wires. A tile routed again since then
+# falls back to the flow's own SPEF. Dates cannot tell: the build stamps an
+# unchanged stage's results anew.
 source $::env(LAYER_PARASITICS_FILE)
 set odb $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set signoff_spef $::env(PROJECT_ROOT)/build/signoff/taa_tile/parasitics/[dict get {WC SS TC TT BC FF} $::env(CORNER)].spef
+set signoff_odb ""
+set signoff_report $::env(PROJECT_ROOT)/build/signoff/taa_tile/report.json
+if {[file exists $signoff_report]} {
+  set channel [open $signoff_report]
+  regexp {"[^"]*/6_final\.odb":\s*"([0-9a-f]+)"} [read $channel] - signoff_odb
+  close $channel
+}
 if {$::env(VIEW_SOURCE) eq "6_final" && [file exists $signoff_spef]
-    && [file mtime $signoff_spef] >= [file mtime $odb]} {
+    && $signoff_odb eq [lindex [exec sha256sum $odb] 0]} {
   puts "views: parasitics from $signoff_spef"
   read_spef $signoff_spef
 } elseif {[file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
