@@ -40,8 +40,11 @@ config_sections = awk -v wanted="$($(2)_sections)" -v known="$(all_sections)" \
 # A checkout laid anew gives every source a new date, and ORFS would then
 # redo every stage. Where a stage's digest is unchanged, its results and
 # logs take one common date, newer than the sources, so that ORFS keeps them.
+# The date is taken to the nanosecond: in whole seconds, the top's copy of
+# the tile LEF, written in the same second, looked newer than the restamped
+# synthesis, and ORFS began the whole top again.
 stage_number := synth:1 floorplan:2 place:3 cts:4 route:5 finish:6
-restamp = stamp=$$$$(date +%s); find $(BUILD)/$(1)/results $(BUILD)/$(1)/logs -name '$(patsubst $(2):%,%,$(filter $(2):%,$(stage_number)))_*' \
+restamp = stamp=$$$$(date +%s.%N); find $(BUILD)/$(1)/results $(BUILD)/$(1)/logs -name '$(patsubst $(2):%,%,$(filter $(2):%,$(stage_number)))_*' \
 	-exec touch -d @$$$$stamp {} +
 
 # A stage that fails loses its digest, so that the next run cleans and
