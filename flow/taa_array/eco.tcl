@@ -148,6 +148,19 @@ proc slew_buffers {round} {
   return $count
 }
 
+# Wires after an extraction
+#
+# The extractor drops every wire's patches. On the release build the rounds
+# ended after the third round's extraction, and sign-off found no patch left
+# and 19,551 M2 minimum-area markers. The router writes every net's wires
+# again when it ends, patches too, so a round that ends after its extraction
+# runs the router once more with nothing new to route.
+proc write_wires {route_args round} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round, wires only"
+}
+
 # Paths that sign-off does not time
 #
 # The flow's SDC leaves scan_en and test_mode free, so that shift paths get
@@ -183,6 +196,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     set slews [sta::max_slew_violation_count]
     if {$setup >= 0 && $hold >= 0 && $slews == 0} {
       puts [format "eco: round %d not needed, setup %.1f ps, hold %.1f ps, no slew miss" $round $setup $hold]
+      write_wires $route_args $round
       break
     }
   }
@@ -287,6 +301,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
       }
       unset_clock_uncertainty -hold $hop_clocks
       global_route -end_incremental -allow_congestion
+      write_wires $route_args $round
       break
     }
     set last_round 1
