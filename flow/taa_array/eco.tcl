@@ -148,6 +148,103 @@ proc slew_buffers {round} {
   return $count
 }
 
+# Nets that cut across a tile's corner
+#
+# On the release build one net ran from a driver south of tile 2_3 to a
+# buffer east of it. Its global route crossed the tile's corner, so the
+# detailed router ran it on M7 over the tile and then on M6 through the
+# tile's obstruction, 6 um inside the east edge, and every route again gave
+# the same short. A net with a short against a tile in the router's last
+# report gets a buffer 2 um outside the tile's corner that lies nearest to
+# its far loads, and the buffer takes the loads that lie nearer to that
+# corner than to the driver. Each of its two parts then runs along one side
+# of the tile.
+proc corner_buffers {report round} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set shorts [dict create]
+  foreach {- sources} [regexp -all -inline {violation type: Short\s*\n\s*srcs:([^\n]*)} $text] {
+    set tile ""
+    set nets {}
+    foreach source $sources {
+      if {[regexp {^inst:(u_tile_\d_\d)$} $source - name]} {
+        set tile $name
+      } elseif {[regexp {^net:(.+)$} $source - name]} {
+        lappend nets $name
+      }
+    }
+    if {$tile ne ""} {
+      foreach name $nets {
+        dict set shorts $name $tile
+      }
+    }
+  }
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set outside [expr {2 * $dbu}]
+  dict for {name tile} $shorts {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name of the router's shorts"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      puts "eco: short of net $name against $tile left to the router (no cell driver, held or not a signal net)"
+      continue
+    }
+    set box [[$block findInst $tile] getBBox]
+    lassign [cell_centre $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set best ""
+    foreach corner_x [list [expr {[$box xMin] - $outside}] [expr {[$box xMax] + $outside}]] {
+      foreach corner_y [list [expr {[$box yMin] - $outside}] [expr {[$box yMax] + $outside}]] {
+        set far {}
+        set cost 0
+        foreach iterm $loads {
+          lassign [cell_centre $iterm] x y
+          set to_corner [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+          if {$to_corner < abs($x - $driver_x) + abs($y - $driver_y)} {
+            lappend far $iterm
+            set cost [expr {$cost + $to_corner}]
+          }
+        }
+        if {[llength $far] == 0} {
+          continue
+        }
+        set cost [expr {$cost + abs($driver_x - $corner_x) + abs($driver_y - $corner_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $corner_x $corner_y $far]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: short of net $name against $tile left to the router (no load nearer a corner than the driver)"
+      continue
+    }
+    lassign $best - x y far
+    set pins [lmap iterm $far {get_pins [$iterm getName]}]
+    set net_args [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [get_pins [$driver getName]]]] : {}}]
+    insert_buffer {*}$net_args -load_pins $pins -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name corner_buffer_$round -net_name corner_net_$round
+    puts [format "eco: net %s, short against %s, buffer at its corner (%.1f, %.1f) for %d of %d loads" $name $tile \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $far] [llength $loads]]
+    incr count
+  }
+  puts "eco: round $round, [dict size $shorts] nets with a short against a tile, $count buffered at a corner"
+  return $count
+}
+
 # Wires after an extraction
 #
 # The extractor drops every wire's patches. On the release build the rounds
@@ -280,6 +377,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     }
   }
   puts "eco: [llength $held_nets] clock and scan enable nets held"
+  set corners [corner_buffers $drc_report $round]
 
   # A later round that cannot start its slew repair ends the rounds with the
   # last one's result. On the release build the third round stopped at once
@@ -294,7 +392,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
       error $message
     }
     puts "eco: round $round, slew repair stopped ($message)"
-    if {[slew_buffers $round] == 0} {
+    if {[slew_buffers $round] + $corners == 0} {
       puts "eco: round $round, nothing to route, so the rounds end here"
       foreach net $held_nets {
         $net setDoNotTouch 0
