@@ -37,9 +37,8 @@ the top's tree is balanced to the tiles' own trees. Input and output timing
 is therefore given from the mean clock arrival at the port registers, not
 from the clock pin, and the integrating design should delay its own launch
 and capture clocks for these ports by about the same amount or budget for
-the difference. The figures below come from the sign-off run on the top's
-latest routed build (``runs/top-route-8.rst``) and will move as its timing
-is closed.
+the difference. The figures below come from the top's sign-off run on the
+release build (``runs/release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +49,13 @@ is closed.
      - at TT
      - at FF
    * - ``clk``
-     - 1,158 (``act_*``, ``wt_*``, ``res_*``)
-     - 477 ps
-     - 388 ps
-     - 339 ps
+     - 1,151 (``act_*``, ``wt_*``, ``res_*``)
+     - 459 ps
+     - 376 ps
+     - 332 ps
    * - ``hclk``
      - 53 (``ahb_*``)
-     - 67 ps
+     - 68 ps
      - 51 ps
      - 41 ps
 

@@ -230,10 +230,23 @@ column.
      - top of the release build, from synthesis on the tile of
        ``tile-route-3``: register tree lead, chain-end keep-outs
      - detailed route; the finish stopped twice in the repair after
-       routing (signal 11 in round 2, then RSZ-0074 in round 3)
+       routing (signal 11 in round 2, then RSZ-0074 in round 3), and its
+       fifth start is the release's (``release-1.0``)
      - -40.4 (scan outputs, global route); functional +20.1
      - -91
      - -18.3 (global route)
      - 0
      - 4 (router, one net at tile 2_3's east edge)
      - not counted yet
+   * - ``release-1.0``
+     - both levels of the release build: the tile of ``tile-route-3``, the
+       top of ``top-route-9`` with its finish on commit ``9a1de3b``
+     - GDS, full sign-off of both levels, hand-off views
+     - +20.5 (top), +39.7 (tile)
+     - 0
+     - +5.0 (top), +3.3 (tile)
+     - 0
+     - 18 (router, top: 12 on the ``hclk`` root's rule spacing, 4 shorts
+       of one net with tile 2_3's abstract obstruction); sign-off's routing
+       check 0; DRC deck 0
+     - 60,158 placed cells, 9,413 um2 (top); 44,693, 6,306 um2 (tile)

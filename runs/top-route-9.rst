@@ -126,3 +126,15 @@ The 444 ps pin was at the same slew before the first round, so the first
 round's slew repair did not mend it; why was not traced. A later round whose
 slew repair cannot start now ends the rounds with the last round's result
 (commit of this record). That change has not run yet.
+
+Later starts
+------------
+
+The third start, on commit ``d8525e9``, was stopped before it finished.
+The fourth, on ``7d19583`` with the slew buffers, repaired the top
+in two rounds (setup +20.5 ps, hold +5.0 ps, no slew miss) and ended the
+rounds after the third round's extraction. That extraction had dropped
+every wire's patches, and the top's sign-off run then failed routing
+(19,551 M2 minimum-area markers) and LVS. The fifth, on ``9a1de3b``, routes
+once more after that extraction and is the finish of the release build
+(``runs/release-1.0.rst``).

@@ -10,63 +10,52 @@ feeders, the result collector and an AHB-Lite register block on its own
 
 ![Routed taa_array](runs/taa_array_routed.png)
 
-The block is **not signed off**. The tile is: built from an empty build
-folder with the current flow (`runs/tile-route-3.rst`, tile inputs of commit
-`25293ba`, unchanged since), its full `signoff run` ends `SIGNOFF PASS
-taa_tile: 27 passed`. On the tile of `runs/tile-route-2.rst`, which the top's
-last build holds, the scan shift simulation passes on all four chains of the
-routed netlist.
-The top's last build (`runs/top-route-8.rst`) keeps the routed top of
-`runs/top-route-6.rst` and runs the finish with the repair after routing in
-two rounds, each of which extracts the routed top, repairs it and routes
-again only the nets that it touched. Its full `signoff run` ends `SIGNOFF
-OPEN taa_array (not signed off): 27 passed; open: routing, slack`. Hold
-passes at every corner, and slew, clock slew, port skew, DRC, LVS,
-parasitics, IR drop, size and the function checks pass. Setup misses by
-6.3 ps at SS on 2 endpoints (the weight port's skid read pointer into write
-buffer 0), and sign-off's routing check finds 4 markers where the top's
-router meets the edges of tiles 2_0 and 2_3. Every miss is in
-`signoff/pending`.
+Release 1.0 is recorded in `runs/release-1.0.rst`. Both levels were built
+to GDS from an empty build folder, and each level's full `signoff run`
+passed every check:
 
-The flow has moved on since that build, and no full build of both levels
-has run on it yet. The tile's repair after routing now routes only the nets
-that it touched (`runs/tile-eco-trial.rst`). The top's register tree is
-balanced to reach the flops that face the tiles 25 ps before the tiles' port
-registers, for the block's clock skew and the collector hops' hold margin.
-M7 and M2 are kept clear at the tile edges where the routing markers stood,
-and the repair after routing runs a third round while a miss is left. With them
-the top's global route had no overflow and its detailed route ended with
-no marker (`runs/top-place-6.rst`), where the build of `runs/top-route-6.rst`
-ended with 6. Keep-outs in the SRAM columns (`runs/top-place-5.rst`)
-took the top's own placed paths from -14.7 ps to +9.9 ps and mended the
-SRAM rule for bitmap SRAMs 1 to 3, but the top's global route then kept 16
-overflows at the east edge of tile 2_3, so they are not in the flow.
+- `taa_tile`: `SIGNOFF PASS taa_tile: 27 passed`.
+- `taa_array`: all checks passed, but the verdict line read `SIGNOFF FAIL
+  taa_array (not signed off): 27 passed; failed: routing, slack`. The two
+  failed items were pending rows left over from `runs/top-route-8.rst`,
+  under which nothing failed any longer. The rows were removed.
 
-The RTL is frozen at commit `5f7c29b` (RTL and testbench unchanged since).
-A later change to `rtl/` needs a reason from a report, a review or a failing
-test.
+With the rows removed, `signoff run --release` gives `SIGNOFF PASS
+taa_array: 30 passed`, and on the same tile database `SIGNOFF PASS
+taa_tile: 28 passed`. **Both levels are signed off.**
+
+On the release build, setup is +20.5 ps at SS and hold +5.0 ps at FF.
+Sign-off's routing, DRC and LVS checks pass, and so do slew, clock slew,
+port skew, IR drop (1.52%) and the function checks. Three items of the
+project's own checks miss on the release build:
+
+- the floorplan check's SRAM rule for bitmap SRAM 3 (`make top-check`,
+  listed in `signoff/pending`);
+- the models against flat timing (`make model-vs-flat`): two FF setup pin
+  checks with large slack differ by up to 21.2 ps, against 15 ps;
+- the block clock's skew over all 124,345 registers (`make clock-tree`):
+  117.5 ps at SS, against 100 ps.
+
+The figures below come from that build, at commit `9a1de3b` for the
+layouts and `c67b13d` for the pending list.
+
+The RTL is frozen at commit `5f7c29b`; the RTL and testbench have not
+changed since. Any later change to `rtl/` needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`. The tile's come from its
-full sign-off run on the tile built from an empty build folder
-(`runs/tile-route-3.rst`, tile inputs of commit `25293ba`, tile RTL unchanged
-since commit `85ce988`). The top's last build holds the tile of
-`runs/tile-route-2.rst`, whose figures are within 1 ps of these. The top's come
-from the build of `runs/top-route-8.rst` (RTL of commit `5f7c29b`, placement
-and routing of `runs/top-route-6.rst`, finish of commit `a2b6b16`) and its
-full sign-off run, whose figures are recorded in `runs/signoff.csv`, and
-from `make own-timing` on the same build. Timing is with propagated clocks
-on extracted wires, 5% OCV and the specification's uncertainty.
+Figures come from the release build (`runs/release-1.0.rst`): the tile of
+`runs/tile-route-3.rst` (tile inputs of commit `25293ba`, tile RTL unchanged
+since commit `85ce988`), the top of `runs/top-route-9.rst` with its finish
+on commit `9a1de3b`, both levels' full sign-off runs, whose figures are
+recorded in `runs/signoff.csv`, and `make own-timing` on the same build.
+Timing is with propagated clocks on extracted wires, 5% OCV and the
+specification's uncertainty.
 
-CI runs its steps in three groups side by side. From a fresh clone with an
-empty HOME, `bash .ci/run` passed on commit `2a5e0cf` (`ci: 13 passed, 0
-failed`, 2,082 s) and on commit `63517f6` with the SRAM column keep-outs
-(2,020 s). The keep-outs and the self-test change that came with them have
-since been taken out again, so the files that CI runs are those of
-`2a5e0cf` apart from the repair after routing, which CI does not run. In
-CI's own placement on `2a5e0cf`, made with eight threads on the placed
-tile's views, the top's own paths reach -20.7 ps.
+CI runs its steps in three groups side by side, and passed on commit
+`d8525e9` in 1,281 s. CI does not run the repair after routing or the
+stages after placement.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -78,20 +67,20 @@ tile's views, the top's own paths reach -20.7 ps.
 | Compute clock, tile, SS | 1.0 GHz | setup +39.7 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.3 ps, routed and extracted (+6.4 ps TT, +9.3 ps SS) | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
-| Compute clock, top, SS | 1.0 GHz | setup -6.3 ps on 2 endpoints (the weight port's skid read pointer into write buffer 0's data), +134.6 ps at TT; scan outputs untimed for setup in functional mode, with a proof | top sign-off run, listed as open; `make scan-outputs` |
-| Hold, top, FF | 0 ps | +6.0 ps, TT +10.2 ps and SS +15.2 ps; flat through the tiles +3.0 ps, every tile-to-tile hop at least +71.8 ps, feeder hops +52.0 ps and collector hops +14.3 ps | top sign-off run; `make flat-timing` |
+| Compute clock, top, SS | 1.0 GHz | setup +20.5 ps, +124.1 ps at TT, +175.2 ps at FF; scan outputs untimed for setup in functional mode, with a proof | top sign-off run; `make scan-outputs` |
+| Hold, top, FF | 0 ps | +5.0 ps, TT +10.1 ps and SS +9.7 ps; flat through the tiles +4.8 ps, every tile-to-tile hop at least +70.3 ps, feeder hops +39.4 ps and collector hops +14.4 ps | top sign-off run; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8%, top 10.6% (routed) | `make cell-mix` |
+| SLVT share | at most 25% per level | tile 21.8%, top 10.4% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216.5 ps at the port registers, skew 47.4 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 505.2 ps at SS over all 124,345 registers through the tiles, skew 100.2 ps (fails by 0.2 ps); the top's own flops at 477.1 ps mean with 67.4 ps of skew (sign-off) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 40.7 ps at TT at worst; port skew 31.3 ps against 50 ps | top sign-off run |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.41% | sign-off runs |
-| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 342.6 mW on the workload, of which 317.4 mW in the tiles and SRAMs | top sign-off run |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 516.2 ps at SS over all 124,345 registers through the tiles, skew 117.5 ps (fails); the top's own flops from 398.8 to 516.2 ps at SS, mean 459.1 ps (final report) | `make clock-tree`, top sign-off run |
+| Clock slew at the top's flops | at most 60 ps | 42.6 ps at TT at worst; port skew 40.9 ps at SS against 50 ps | top sign-off run |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.52% | sign-off runs |
+| Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 343.0 mW on the workload, of which 317.5 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | on the routed top, every pin check within 15 ps: -9.2 to +7.6 ps at SS, -12.3 to +14.2 ps at FF, in both modes | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of `runs/top-route-8.rst` | `make scan-flush` |
+| Models against flat timing | within 15 ps | on the release top, every hold check within 15 ps (-12.6 to +7.0 ps); setup within 15 ps at SS, but at FF `u_tile_3_3/east_rst` is +18.8 ps and, in shift, `u_tile_2_3/east_scan_out[1]` is +21.2 ps (fails) | `make model-vs-flat`, R4 |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of the release build | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -111,21 +100,23 @@ Closed in this state of the repository:
 - Constraints by mode for both levels, the floorplans, grids, scan
   replacement and stitching, clock trees, placement and routing of both
   levels, and GDS of both.
-- The tile's full sign-off run, which passes, with its figures recorded in
-  `runs/signoff.csv`, and its hand-off views. The tile's timing models now
-  carry the top's derates in their checks and an earliest clock-to-output
-  arc (`flow/taa_tile/model_arcs.tcl`, review finding R4).
-- The top's full sign-off runs on the routed top (`runs/top-route-2.rst`,
-  `runs/top-route-3.rst`, `runs/top-route-5.rst`, `runs/top-route-6.rst`,
-  `runs/top-route-7.rst`, `runs/top-route-8.rst`), the last with its figures
-  recorded in `runs/signoff.csv`.
-- The repair after routing at both levels. It extracts the routed
-  database, repairs slew, setup and hold, and routes again only the nets
-  that it touched (`flow/common/eco_route.tcl`). The top runs it in two
-  rounds (2,601 and then 138 nets of about 66,000 on the last build), and
-  hold at the top now passes at every corner. On a copy of the routed tile
-  it routed 930 nets again, and sign-off's routing, DRC, LVS and timing
-  checks passed (setup +39.7 ps, hold +3.3 ps).
+- The full sign-off runs of both levels on the release build
+  (`runs/release-1.0.rst`), with their figures recorded in
+  `runs/signoff.csv`. The tile's run ends `SIGNOFF PASS`. In the top's run
+  every check passes; the run itself failed only on the two pending rows
+  it had outgrown, which are now removed. The tile's timing models carry
+  the top's derates in their checks and an earliest clock-to-output arc
+  (`flow/taa_tile/model_arcs.tcl`, review finding R4).
+- The repair after routing at both levels (`flow/common/eco_route.tcl`):
+  it extracts the routed database, repairs slew, setup and hold, and routes
+  again only the nets that it touched. On the release top it ran two
+  rounds (2,867 and then 17 nets), which took setup from -54.2 ps to
+  +20.5 ps and hold from -26.5 ps to +5.0 ps. A net that the slew repair
+  leaves over the limit gets its own buffer. When the rounds end after an
+  extraction, the router runs once more to write the wires' patches back.
+- The top's register tree reaches the flops that face the tiles 25 ps before
+  the tiles' port registers (20.3 ps at the tree on the release build). M7
+  and M2 are kept clear at the chain-end tile edges.
 - The top's placed timing: a setup repair on the placement
   (`flow/taa_array/place_repair.tcl`) takes the top's own paths from
   -54.7 ps to -14.7 ps at SS with ideal clocks, against the bar of -50 ps.
@@ -134,17 +125,10 @@ Closed in this state of the repository:
 - The top's size: 42,310 of its own cells against 45,000, with the sign
   unpackers mapped to AO22 and OAI22 cells in synthesis
   (`flow/taa_array/synth_names.tcl`).
-- On the top's last build: DRC without a judged marker on the deck's 456
-  sampled windows, the GDS holding every wire of the database, the final
-  netlist proved equal to the RTL and to the synthesized netlist, structure,
-  crossings, LVS, parasitics, IR drop (1.41%), power, port skew, slew,
-  clock slew, hold at every corner, bench, coverage, mutants and gate-level
-  simulation passing (`runs/top-route-8.rst`).
 - Parasitics of the 5,640 chain hops between abutted tiles: the finish
-  draws each hop a wire within its pins (`flow/taa_array/abutment.tcl`),
-  and sign-off's parasitics check now passes.
-- The tile clock drops routed clean, and the scan inputs' false setup paths
-  outside shift with their proof on the layout (`make scan-inputs`). The
+  draws each hop a wire within its pins (`flow/taa_array/abutment.tcl`).
+- The tile clock drops route clean. The scan inputs' false setup paths
+  outside shift have their proof on the layout (`make scan-inputs`). The
   scan outputs' setup is untimed in functional mode, where the interface
   leaves them undefined, with a proof on the layout that each is a scan
   flop's output through buffers alone (`make scan-outputs`).
@@ -155,68 +139,52 @@ Closed in this state of the repository:
   it failing on a cut, swapped or inverted chain) and the timing scripts
   (`make own-timing`, whose self-test, `make timing-selftest`, fails on
   each of its eleven bad inputs on the build of `runs/top-route-6.rst`).
+- Hand-off: `make handoff` builds all 19 views of both levels into
+  `build/handoff/` from the signed-off databases and checks that none is
+  missing or empty (`runs/release-1.0.rst`, Hand-off). The GDS files are
+  merged again on the way and carry a new date in their header.
 
 Open, with the items that `signoff/pending` lists:
 
-- **Top setup** (`runs/top-route-8.rst`). Setup misses by 6.3 ps at SS on
-  2 endpoints, from the weight port's skid read pointer into write buffer
-  0's data. The repair's second round mended the path, and its own route
-  made the net from the write buffer's select longer again in the crowded
-  west strip. Keep-outs in the SRAM columns moved the write buffers beside
-  their SRAMs at placement, but did not pass global route.
-- **Routing.** Sign-off finds three M6 shorts with the tiles' obstruction
-  and one M2 spacing, where the top's router meets the edges of tiles 2_0
-  and 2_3. At tile 2_0 the router runs a feeder's net on the first M7 track
-  inside the tile, and its M6-M7 vias land on the tile's M6 obstruction;
-  routing the nets again gave the same markers.
-- **Own timing checks** (`make own-timing` on the build of
-  `runs/top-route-8.rst`). Flat timing through the tiles gives
-  sign-off's setup miss and holds every hop at FF, the hops into the
-  collector by 14.3 ps at least (was 9.5 ps). The models agree with flat
-  timing within 15 ps on every pin check (R4). The scan proofs and the cell
-  mix pass.
-- **Block clock skew.** Over all 124,345 registers, the tiles' included, the
-  clock arrives by 505.2 ps at SS with 100.2 ps of skew against 100 ps
-  (`make clock-tree`). The earliest registers are inside the last tiles of
-  chains 0 and 1 (405.0 ps), the latest are the top's own flops in feeder 3,
-  the activation distributor and the collector (up to 505.2 ps). The top's
-  own flops span 67 ps, and the tree was not rebuilt.
-- **Release and hand-off.** `make handoff` builds every hand-off view
-  into `build/handoff/`, and its check was seen to fail on a missing and
-  on an empty view, but the whole target has not yet run. No release has
-  been made. The release build from an empty `build/` is under way in a
-  clone of its own: the tile is built and signs off
-  (`runs/tile-route-3.rst`), and the top has passed detailed routing with
-  4 router markers on one net at tile 2_3's east edge
-  (`runs/top-route-9.rst`). Its finish has not completed. It stopped with
-  signal 11 in the second round of the repair after routing, and then, with
-  that round's hold repair left out, in the third round's slew repair
-  (RSZ-0074), with setup at +4.6 ps and hold at +5.0 ps in the repair's own
-  timing and slew misses up to 444 ps left in feeder 1. The stage now ends
-  the rounds when a later round's slew repair cannot start; that has not
-  run yet. Its first start built the top on the
-  placed tile's models, because bringing the tile's placement up to date
-  made the placed database look newer than the routed one; the views now
-  follow the stage digests instead. The build's `signoff run` of the top,
-  the own checks, `make handoff` and `signoff run --release` of both
-  levels are still to run.
-- The top floorplan check's SRAM rule fails for three bitmap SRAMs, whose
-  pin logic is centred on the far side of the pin edge (listed as
-  `top_check_srams`). Keep-outs in the SRAM columns mended those three at
-  placement but left sign SRAM 1's logic south of its chain, and the top's
-  global route then failed (`runs/top-place-5.rst`).
-- The router reports markers that sign-off does not: the tree builder's
-  double spacing on the clock root nets (the top's `hclk` root, the tile's
-  `clknet_0_*` nets) against the rails. Sign-off holds those nets to the
-  technology's spacing and passes them.
-- After the tile's ECO, 111 endpoints in func and 71 in shift sit between 3
-  and 6 ps of hold at the fast corner, below the 6 ps margin that the flow
-  repairs to.
-- Mutant survivors change nothing that a port shows in legal use, and stay
+- **SRAM rule of the top's floorplan check** (`top_check_srams`). On the
+  release build the pin cells of bitmap SRAM 3 are centred on the far side
+  of its pin edge (19.0, 461.0 um); bitmap SRAMs 1 and 2 now pass. Three
+  attempts are recorded: per-chain fences stopped the global placer
+  (GPL-0305); keep-outs in the SRAM columns mended the bitmap SRAMs, but the
+  top's global route then kept 16 overflows; and with the sign columns
+  also kept at 40% density every SRAM passed, but the top's own placed
+  paths fell to -75.6 ps (`runs/top-place-5.rst`).
+- **Models against flat timing at FF** (`make model-vs-flat` on the release
+  build). Two setup pin checks with large slack differ by more than 15 ps:
+  `u_tile_3_3/east_rst` (+18.8 ps, func and shift) and
+  `u_tile_2_3/east_scan_out[1]` (+21.2 ps, shift). Every hold check is
+  within 15 ps. The cause was not traced.
+- **Block clock skew** (`make clock-tree` on the release build). Over all
+  124,345 registers, the clock arrives by 516.2 ps at SS with 117.5 ps of
+  skew, against 100 ps. The top's own flops span 398.8 to 516.2 ps. The
+  build of `runs/top-route-8.rst`, without the register tree's 25 ps lead,
+  missed by 0.2 ps. Which registers are early was not traced on this build.
+- **Router markers that sign-off does not judge.** After the last repair
+  round the top's router keeps 4 shorts of one net (`net22276`) with tile
+  2_3's abstract obstruction and the VDD pin, 6 um inside the tile's east
+  edge. Sign-off's routing, DRC and LVS checks pass on the same layout. A
+  buffer outside the tile's corner did not move the route: the global
+  router still takes the net through gcells of zero capacity inside the
+  tile, and why the 7.1 um channel east of the tile does not take it was
+  not traced. The router also marks the `hclk` root nets' double spacing
+  against the rails (12 markers) and two metal spacings (`net571`,
+  `cmd_k_h[1]`); sign-off holds the root nets to the technology's spacing.
+- After the tile's repair, 111 endpoints in func and 71 in shift sit
+  between 3 and 6 ps of hold at the fast corner, below the 6 ps margin
+  that the flow repairs to.
+- The release build did not run as one command from an empty build folder:
+  its stages ran on several commits, each on files of the same content as
+  the release commit (`runs/release-1.0.rst`, Commits and build).
+- Mutant survivors change nothing that a port shows in legal use. They stay
   listed because sign-off's own proof of that did not finish (Yosys was
   stopped for memory). In the tile's run, `u_drain.beat_valid` stuck at 0 in
   the logic of `u_drain.start` makes the drain restart on a command that
-  arrives while it still sends beats; the unchanged tile flags that command
+  arrives while it still sends beats. The unchanged tile flags that command
   as a schedule fault on `east_err`, which every bench run asserts clear, so
   no legal stimulus from the top reaches the difference. The top's
   survivors are listed in its sign-off report.
