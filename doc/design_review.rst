@@ -211,13 +211,13 @@ of them pass in the full sign-off run of ``runs/top-route-8.rst``.
      - moderate
      - The derate of the unshared latency is added to the hop hold budget at
        both corners, and the tile's port constraints carry it.
-     - tile sign-off hold (``runs/tile-route-2.rst``), then flat hold on
-       every hop in both modes at SS, TT and FF (``make flat-timing`` on the
-       build of ``runs/top-route-8.rst``). Every tile-to-tile hop holds by
-       at least 71.8 ps, every feeder hop by 52.0 ps and every hop into the
-       collector by 14.3 ps, after the repair after routing gave the
-       collector's flops 9 ps of extra hold margin (4.6 ps before it, on
-       ``runs/top-route-6.rst``)
+     - tile sign-off hold (``runs/tile-route-3.rst``), then flat hold on
+       every hop in both modes at SS and FF (``make flat-timing`` on the
+       release build, ``runs/release-1.0.rst``). Every tile-to-tile hop
+       holds by at least 70.3 ps at FF, every feeder hop by 39.4 ps and
+       every hop into the collector by 14.4 ps, after the repair after
+       routing gave the collector's flops 9 ps of extra hold margin (4.6 ps
+       before it, on ``runs/top-route-6.rst``)
 
 Chunk buffer change
 -------------------
@@ -258,8 +258,8 @@ of the proposal was dropped, so only the two-entry buffer was built.
        the top stays hierarchical. Mapping the sign unpackers to AO22 and
        OAI22 cells in synthesis closed the gap.
      - sign-off's size check, 42,310 of the top's own cells against 45,000,
-       passing in the full sign-off runs of ``runs/top-route-6.rst`` and
-       ``runs/top-route-8.rst``
+       passing in the full sign-off runs of ``runs/top-route-6.rst``,
+       ``runs/top-route-8.rst`` and ``runs/release-1.0.rst``
    * - R19
      - If a chain sent straight from a buffer entry, freeing the entry when
        the last chain takes it would let a waiting chunk overwrite it one
