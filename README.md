@@ -53,8 +53,9 @@ recorded in `runs/signoff.csv`, and `make own-timing` on the same build.
 Timing is with propagated clocks on extracted wires, 5% OCV and the
 specification's uncertainty.
 
-CI runs its steps in three groups side by side, and passed on commit
-`d8525e9` in 1,281 s. CI does not run the repair after routing or the
+CI runs its steps in three groups side by side. From a fresh clone with an
+empty HOME, `bash .ci/run` passed on commit `370576f` (`ci: 13 passed, 0
+failed`, 1,388 s). CI does not run the repair after routing or the
 stages after placement.
 
 | Target | Specification | Measured | Source |
