@@ -116,3 +116,14 @@ export TOP_ECO_HOP_HOLD_UNCERTAINTY = 17
 export TOP_ECO_CLOCK_SLEW      = 50
 export TOP_ECO_FILL_CELLS      = $(FILL_CELLS)
 export TOP_ECO_ROUNDS          = 4
+# The block's clock skew (eco.tcl, balance_taps): the requirements' limit
+# over every flop of the block and the margin kept below it, in ps, and the
+# tile's earliest and latest register after its clk pin, in ps at SS
+# without derate, from the tile's own clock figures (make clock-tree on the
+# build of runs/release-1.0.rst: 187.0 and 234.3 ps). Tile outputs that the
+# top loads with more than the tile views' 4 fF get a buffer at the pin.
+export TOP_CLOCK_SKEW_LIMIT       = 100
+export TOP_ECO_SKEW_MARGIN        = 10
+export TOP_TILE_REGISTER_EARLIEST = 187
+export TOP_TILE_REGISTER_LATEST   = 234
+export TOP_ECO_TILE_OUTPUT_LOAD   = 4

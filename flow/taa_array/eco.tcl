@@ -15,6 +15,7 @@ source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 source $::env(PROJECT_ROOT)/flow/taa_array/names.tcl
+source $::env(PROJECT_ROOT)/flow/taa_array/clock_buffers.tcl
 
 # Router state of the routed top
 set fillers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
@@ -258,6 +259,291 @@ proc write_wires {route_args round} {
   eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round, wires only"
 }
 
+# Block clock skew
+#
+# The requirements allow 100 ps of skew over every flop of the block, the
+# tiles' registers included. On the release build the flat figure was
+# 117.5 ps at SS: the tiles' registers lay from 409.0 to 463.7 ps, and the
+# top's own flops from 398.8 ps (the collector's taps 9 and 14) to 516.2 ps
+# (feeder 2's sign words under tap 4 gates 0). The tree stage balances the
+# taps' means on estimated wires, and routed, the west feeders' taps came
+# out later than the east ones. Here each tap's flops are read on the
+# extracted routes. The tiles' registers are their clk pins' arrival plus
+# the tile's own earliest and latest register (TOP_TILE_REGISTER_EARLIEST
+# and _LATEST, at SS, from the tile's clock figures). The taps are moved,
+# one buffer or gate size a step and measured again after each step, until
+# the block spreads over no more than TOP_CLOCK_SKEW_LIMIT less
+# TOP_ECO_SKEW_MARGIN, or no tap can move. On the release build's route, a
+# first trial only took the late taps' delay buffers out, and tap 3 gates 2,
+# which has none, then stayed the block's latest at 509.6 ps against the
+# collector's earliest flop at 405.2 ps, on this session's figures.
+#
+# Times are the timer's late arrivals at the slow corner divided by the
+# constraints' late derate. Flat timing reports the midpoint of the early
+# and late arrival instead; on the release build this session's figures
+# were 1.6 to 3.4% above it (latest flop 526.7 against 516.2 ps, earliest
+# 405.2 against 398.8 ps).
+proc sta_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$pin eq ""} {
+    error "eco: no timing pin for $name"
+  }
+  return $pin
+}
+
+proc late_derate {} {
+  set channel [open $::env(PROJECT_ROOT)/flow/taa_array/constraints.sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nset_timing_derate -late ([0-9.]+)\n} $text - derate]} {
+    error "eco: no global late derate in constraints.sdc"
+  }
+  return $derate
+}
+
+proc tap_chain {tap} {
+  set chain {}
+  set net [[$tap findITerm A] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match [$tap getName]_delay_* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_range {iterms derate} {
+  global clock_pin_map
+  set times {}
+  foreach iterm $iterms {
+    lappend times [expr {[get_property [dict get $clock_pin_map $iterm] arrival_max_rise] / $derate}]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Clock gates below a gate tap, through the delay buffers in front of them
+proc tap_gates {tap} {
+  set found {}
+  set pending [list [[$tap findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend found $inst
+        } elseif {[string match BUF* $master] && [string match *_delay_* [$inst getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return $found
+}
+
+proc take_out_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
+
+# Each step first brings the late taps down: a tap above the ceiling (the
+# tiles' earliest register plus the limit) gives up the delay buffer next to
+# it, and a tap without one gets the next larger clock gate for each gate of
+# it whose flops lie above the ceiling. Then the early taps go up: a tap
+# below the floor (the latest flop of the block less the limit, but not
+# above the tiles' earliest register) gets a delay buffer, when that keeps
+# it below the latest flop of the block. A tap that would overshoot either
+# way is left as it is.
+proc balance_taps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set derate [late_derate]
+  set limit [expr {$::env(TOP_CLOCK_SKEW_LIMIT) - $::env(TOP_ECO_SKEW_MARGIN)}]
+  set stage 20.0
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_tap_\d+_(gates|flops)(_\d+)?$} [$inst getName]]} {
+      dict set taps $inst [clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {![dict size $taps]} {
+    error "eco: no clock taps found"
+  }
+  clock_mean [lindex [dict values $taps] 0 0]
+  set tile_pins [get_pins u_tile_*/clk]
+  if {[llength $tile_pins] != 16} {
+    error "eco: found [llength $tile_pins] tile clock pins, expected 16"
+  }
+  set added 0
+  set resized 0
+  set removed {}
+  for {set step 0} {1} {incr step} {
+    set pins [lmap pin $tile_pins {expr {[get_property $pin arrival_max_rise] / $derate}}]
+    set tile_lo [expr {[tcl::mathfunc::min {*}$pins] + $::env(TOP_TILE_REGISTER_EARLIEST)}]
+    set tile_hi [expr {[tcl::mathfunc::max {*}$pins] + $::env(TOP_TILE_REGISTER_LATEST)}]
+    set ranges {}
+    dict for {tap iterms} $taps {
+      dict set ranges $tap [clock_range $iterms $derate]
+    }
+    set top_lo [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+    set top_hi [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
+    set low [expr {min($tile_lo, $top_lo)}]
+    set high [expr {max($tile_hi, $top_hi)}]
+    puts [format "eco: clock, step %d, tiles' registers %.1f to %.1f ps, top's flops %.1f to %.1f ps, block skew %.1f ps" \
+      $step $tile_lo $tile_hi $top_lo $top_hi [expr {$high - $low}]]
+    if {$high - $low <= $limit} {
+      break
+    }
+    if {$step == 8} {
+      puts "eco: clock, block skew left above [format %.1f $limit] ps after eight steps"
+      break
+    }
+    set changed 0
+
+    # Late taps
+    set ceiling [expr {$tile_lo + $limit}]
+    dict for {tap range} $ranges {
+      lassign $range lo hi
+      if {$hi <= $ceiling} {
+        continue
+      }
+      set chain [tap_chain $tap]
+      if {[llength $chain] && $lo - $stage >= $tile_lo} {
+        set name [[lindex $chain 0] getName]
+        lappend removed [[take_out_buffer [lindex $chain 0]] getName]
+        puts [format "eco: clock, tap %s from %.1f to %.1f ps, delay buffer %s taken out" [$tap getName] $lo $hi $name]
+        incr changed
+        continue
+      }
+      foreach gate [tap_gates $tap] {
+        lassign [clock_range [clock_sinks [[$gate findITerm GCLK] getNet]] $derate] gate_lo gate_hi
+        set master [[$gate getMaster] getName]
+        if {$gate_hi <= $ceiling || ![regexp {^ICGx([1-4])_(ASAP7_75t_\w+)$} $master - size suffix]} {
+          continue
+        }
+        $gate swapMaster [[ord::get_db] findMaster ICGx[expr {$size + 1}]_$suffix]
+        puts [format "eco: clock, gate %s from %.1f to %.1f ps, %s now %s" [$gate getName] $gate_lo $gate_hi \
+          $master [[$gate getMaster] getName]]
+        incr resized
+        incr changed
+      }
+    }
+
+    # Early taps
+    set floor [expr {min($tile_lo, $high - $limit)}]
+    dict for {tap range} $ranges {
+      lassign $range lo hi
+      if {$lo >= $floor || $hi + $stage > $high} {
+        continue
+      }
+      set box [[$tap findITerm A] getBBox]
+      set name [$tap getName]_delay_eco_[incr added]
+      clock_split $name $::env(TOP_CLOCK_DELAY_BUFFER) [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [list [$tap findITerm A]]
+      puts [format "eco: clock, tap %s from %.1f to %.1f ps, delay buffer %s" [$tap getName] $lo $hi $name]
+      incr changed
+    }
+    if {!$changed} {
+      puts "eco: clock, no tap left to change"
+      break
+    }
+  }
+  puts "eco: clock, $added delay buffers added, [llength $removed] taken out, $resized clock gates resized"
+  return $removed
+}
+
+# Tile outputs
+#
+# The tile's timing views are written for 4 fF on each output, and the
+# tile drives its outputs with small buffers, some of them far from the
+# pin. Where the top hangs a long wire on such a pin, the view times it
+# from the pin with the tile's own wire lumped into its table: on the
+# release build, tile 3_3's east_rst (20.7 fF of top wire) and tile 2_3's
+# east_scan_out[1] (24.7 fF) read 18.8 and 21.2 ps more setup slack at FF
+# through the views than in flat timing. Each tile output that the top
+# loads with more than TOP_ECO_TILE_OUTPUT_LOAD fF at the slow corner gets a
+# buffer 2 um outside the tile's edge at the pin, which takes every load.
+proc tile_output_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set count 0
+  set ports 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "taa_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "taa_tile"} {
+          lappend loads $other
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set pin [sta_pin [$iterm getName]]
+      set sta_net [get_nets -of_objects $pin]
+      set load [expr {1e15 * [$sta_net capacitance $scene max]}]
+      if {$load <= $::env(TOP_ECO_TILE_OUTPUT_LOAD)} {
+        continue
+      }
+      if {[llength [$net getBTerms]] || [llength $loads] != [llength [get_pins -of_objects $sta_net -filter "direction == input"]]} {
+        puts [format "eco: tile output %s, %.1f fF, also drives a port or a tile, left as it is" [$iterm getName] $load]
+        incr ports
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set out [expr {2 * $dbu}]
+      set sides [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $out}] $y] \
+                      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $out}] $y] \
+                      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $out}]] \
+                      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $out}]]]
+      set where [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+      set load_pins [lmap other $loads {sta_pin [$other getName]}]
+      set net_args [expr {[llength $load_pins] > 1 ? [list -net $sta_net] : {}}]
+      insert_buffer {*}$net_args -load_pins $load_pins -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) \
+        -location [list [expr {double([lindex $where 0]) / $dbu}] [expr {double([lindex $where 1]) / $dbu}]] \
+        -buffer_name tile_output_buffer -net_name tile_output_net
+      incr count
+    }
+  }
+  puts "eco: $count tile outputs over $::env(TOP_ECO_TILE_OUTPUT_LOAD) fF buffered at their pins, $ports left as they are"
+}
+
 # Paths that sign-off does not time
 #
 # The flow's SDC leaves scan_en and test_mode free, so that shift paths get
@@ -339,6 +625,14 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
         [$net getName] $worst $master [[$driver getMaster] getName]]
     }
   }
+
+  # The block's clock skew and the tile outputs' loads, on each round's
+  # extraction. A later round mends what the round before it got wrong on
+  # unextracted wires; on a block that meets both, they change nothing.
+  foreach name [balance_taps] {
+    lappend clock_reroute [$block findNet $name]
+  }
+  tile_output_buffers
 
   # The global router's layers as in route_open.tcl. M8 joins the range with
   # no capacity, so that M7 stays open over the tiles.
@@ -508,8 +802,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   }
   puts "eco: [llength $changed] new, resized or moved cells; [dict size $reroute] nets to route again,\
     $markers of them from the router's markers and [llength $clock_reroute] clock nets (round $round)"
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  global_route -end_incremental -allow_congestion
 
   # Detailed routing of the unrouted nets
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
