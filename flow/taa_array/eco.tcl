@@ -246,6 +246,20 @@ proc corner_buffers {report round} {
   return $count
 }
 
+# The router's schedule, naming the nets that it left without a wire when
+# it stops on them
+proc checked_route {route_args report label} {
+  if {[catch {eco_route $route_args $report $label} message]} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend unrouted [$net getName]
+      }
+    }
+    error "$message ([llength $unrouted] nets without a wire, among them [lrange $unrouted 0 19])"
+  }
+}
+
 # Wires after an extraction
 #
 # The extractor drops every wire's patches. On the release build the rounds
@@ -256,7 +270,7 @@ proc corner_buffers {report round} {
 proc write_wires {route_args round} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round, wires only"
+  checked_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round, wires only"
 }
 
 # Block clock skew
@@ -626,19 +640,22 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     }
   }
 
-  # The block's clock skew and the tile outputs' loads, on each round's
-  # extraction. A later round mends what the round before it got wrong on
-  # unextracted wires; on a block that meets both, they change nothing.
-  foreach name [balance_taps] {
-    lappend clock_reroute [$block findNet $name]
-  }
-  tile_output_buffers
-
   # The global router's layers as in route_open.tcl. M8 joins the range with
   # no capacity, so that M7 stays open over the tiles.
   set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental -allow_congestion
+
+  # The block's clock skew and the tile outputs' loads, on each round's
+  # extraction. A later round mends what the round before it got wrong on
+  # unextracted wires; on a block that meets both, they change nothing.
+  # Both come after the global router's start, which sees only the changes
+  # made after it: with them before it, a first trial left new nets without
+  # a route.
+  foreach name [balance_taps] {
+    lappend clock_reroute [$block findNet $name]
+  }
+  tile_output_buffers
 
   # Hold margin of the collector hops
   #
@@ -807,7 +824,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   # Detailed routing of the unrouted nets
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  eco_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round"
+  checked_route $route_args $::env(REPORTS_DIR)/6_eco_drc_$round.rpt "round $round"
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
   if {$last_round} {
     break

@@ -69,6 +69,8 @@ dict for {name pins} $hops {
 }
 
 # Clock tree, root to every register of the block
+# The earliest and latest register are named, so that a miss shows which
+# branch of the tree to move.
 dict for {clock pins} [register_latencies] {
   set times [dict values $pins]
   set latest [tcl::mathfunc::max {*}$times]
@@ -76,6 +78,19 @@ dict for {clock pins} [register_latencies] {
   puts $summary "clock/$clock/registers\t[llength $times]"
   puts $summary "clock/$clock/latency\t$latest"
   puts $summary "clock/$clock/skew\t[expr {$latest - $earliest}]"
+  puts $summary "clock/$clock/earliest\t$earliest"
+  dict for {pin time} $pins {
+    if {$time == $earliest} {
+      puts $summary "clock/$clock/earliest_register\t$pin"
+      break
+    }
+  }
+  dict for {pin time} $pins {
+    if {$time == $latest} {
+      puts $summary "clock/$clock/latest_register\t$pin"
+      break
+    }
+  }
 }
 
 # Clock slew at the tiles' clk pins, which the tile's timing models assume

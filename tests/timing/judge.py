@@ -188,6 +188,8 @@ def clock(args):
             count = block[f"clock/{name}/registers"]
             verdict.check(latency <= BLOCK_LATENCY, f"{session} {name}: root to {count} registers, latest {latency:.1f} ps (at most {BLOCK_LATENCY:.0f})")
             verdict.check(spread <= BLOCK_SKEW, f"{session} {name}: skew {spread:.1f} ps (at most {BLOCK_SKEW:.0f})")
+            print(f"      {session} {name}: earliest {number(block[f'clock/{name}/earliest']):.1f} ps at"
+                  f" {block[f'clock/{name}/earliest_register']}, latest at {block[f'clock/{name}/latest_register']}")
         print(f"      {session}: clock slew at the tiles' clk pins up to {number(block['clock/tile_pin_slew']):.1f} ps")
     return verdict.finish("clock-tree")
 
