@@ -85,7 +85,13 @@ of them pass in the full sign-off run of ``runs/top-route-8.rst``.
        top's own registers, and the models' slew axis reaches 640 ps. On
        ``runs/top-route-5.rst``, of 26,136 pin checks a session, all lay
        within 15 ps at SS and all but one at FF in both modes (the setup of
-       ``u_tile_3_3/east_rst``, 17.3 ps optimistic in the model)
+       ``u_tile_3_3/east_rst``, 17.3 ps optimistic in the model). On the
+       release build (``runs/release-1.0.rst``) two setup checks at FF lay
+       18.8 and 21.2 ps apart: tile outputs that small buffers inside the
+       tile drive into top wires beyond the 4 fF that the views are written
+       for. With each such output buffered at its pin
+       (``runs/top-finish-1.rst``), every pin check lies within 15 ps, from
+       -5.9 to +7.0 ps at SS and from -4.5 to +6.4 ps at FF
    * - R5
      - A column chunk's cost holds for its eight token chunks, so dense chunks
        come in runs that a three-chunk window cannot hide. At 12 lanes the
@@ -213,11 +219,12 @@ of them pass in the full sign-off run of ``runs/top-route-8.rst``.
        both corners, and the tile's port constraints carry it.
      - tile sign-off hold (``runs/tile-route-3.rst``), then flat hold on
        every hop in both modes at SS and FF (``make flat-timing`` on the
-       release build, ``runs/release-1.0.rst``). Every tile-to-tile hop
-       holds by at least 70.3 ps at FF, every feeder hop by 39.4 ps and
-       every hop into the collector by 14.4 ps, after the repair after
-       routing gave the collector's flops 9 ps of extra hold margin (4.6 ps
-       before it, on ``runs/top-route-6.rst``)
+       build of ``runs/top-finish-1.rst``). Every tile-to-tile hop holds by
+       at least 70.0 ps at FF, every feeder hop by 41.3 ps and every hop
+       into the collector by 9.2 ps, after the repair after routing gave the
+       collector's flops 9 ps of extra hold margin. The collector hops held
+       by 4.6 ps on ``runs/top-route-6.rst`` and by 14.4 ps on the release
+       build, before the block's clock balance delayed the collector's taps
 
 Chunk buffer change
 -------------------

@@ -4,7 +4,7 @@ Ageratum-TAA integration notes
 .. Figures from runs name their run record. When a newer build is recorded,
    point these two names at it and update the figures in the tables.
 
-.. |top-run| replace:: ``runs/release-1.0.rst``
+.. |top-run| replace:: ``runs/top-finish-1.rst``
 .. |tile-run| replace:: ``runs/tile-route-3.rst``
 
 ``taa_array`` is a sparse ternary-weight adder array for LLM inference, built
@@ -21,10 +21,11 @@ compute clock ``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at
 The ports and registers are specified in the Ageratum-TAA interface
 document, and the inside of the block in the Ageratum-TAA specification.
 
-Release 1.0 (|top-run|) holds both levels. The tile is signed off
-(|tile-run|). In the block's full sign-off run every check passed, and
-after the two pending rows it had outgrown were removed, ``signoff run
---release`` signed off both levels. What is still open or estimated is listed under Open items
+Release 1.0 (``runs/release-1.0.rst``) holds both levels, signed off by
+``signoff run --release``. The figures here come from the current build
+(|top-run|), which keeps the release build's tile (|tile-run|) and the
+top's route, and runs the top's finish again: it balances the block's clock
+and buffers the tile outputs that the top loads beyond the tile views' 4 fF. What is still open or estimated is listed under Open items
 and estimates.
 
 .. figure:: ../runs/taa_array_routed.png
@@ -277,19 +278,19 @@ The limit is 3% per rail. The plan shares it as 1.0% inside the tile and
      - ``runs/tile-route-1.rst``
    * - top, estimate (SRAMs at 2.5 mW)
      - 2.0%
-     - 1.42%
-     - 1.52%
+     - 1.43%
+     - 1.54%
      - |top-run|
    * - block, sum of the worst figures
      - 3.0%
-     - 1.85%
-     - 1.97%
+     - 1.86%
+     - 1.99%
      -
 
-The block therefore uses at most 1.97% of the 3%. The plan gives the whole
+The block therefore uses at most 1.99% of the 3%. The plan gives the whole
 3% to the block's two levels and keeps no share for the chip's grid down to
 the M9 straps. If the chip's own drop must fit in the same 3%, the measured
-figures leave it 1.03%. Which of the two holds is an open item. The tile's
+figures leave it 1.01%. Which of the two holds is an open item. The tile's
 figure comes from its first routed build and was not recorded again after
 its ECO (|tile-run|).
 
@@ -353,8 +354,8 @@ document (|top-run|).
      - 1,151
      - ``act_*``, ``wt_*``, ``res_*``
      - 459 ps
-     - 376 ps
-     - 332 ps
+     - 377 ps
+     - 333 ps
    * - ``hclk``
      - 53
      - ``ahb_*``
@@ -362,8 +363,8 @@ document (|top-run|).
      - 51 ps
      - 41 ps
 
-The ``clk`` port registers lie within 40.9 ps of their mean at SS (31.3 ps
-at TT, 29.7 ps at FF), against 50 ps in sign-off (|top-run|). The chip's tree should clock the chip's own
+The ``clk`` port registers lie within 38.6 ps of their mean at SS (31.2 ps
+at TT, 31.7 ps at FF), against 50 ps in sign-off (|top-run|). The chip's tree should clock the chip's own
 flops on these ports at the block's mean arrival, at every corner. A chip
 flop that launches into the block later than the mean takes the difference
 from the chip's share of the input budget, and one that launches earlier
@@ -562,12 +563,14 @@ arc for hold, so the models are exact only with the 5% derates that the
 block is timed with. A chip that times with other derates needs the models
 written again with its factors (``fix_model_arcs`` in
 ``flow/taa_tile/views.tcl``). The models expect a clock slew of 20 ps at the
-tile's ``clk`` pin, and their data slew axis reaches 640 ps. On the routed
-block of |top-run|, the pin checks lie from -12.6 to +13.8 ps of flat timing
-at SS and from -12.5 to +21.2 ps at FF. Two setup checks at FF, both with
-over 500 ps of slack, lie beyond 15 ps: ``u_tile_3_3/east_rst`` (+18.8 ps)
-and, in shift, ``u_tile_2_3/east_scan_out[1]`` (+21.2 ps). Every hold check
-lies within 15 ps.
+tile's ``clk`` pin, and their data slew axis reaches 640 ps. They are
+written for 4 fF on each output: a tile output that drives a long wire from
+a small buffer inside the tile reads more slack through the model than
+flat. On the release build two setup checks at FF lay 18.8 and 21.2 ps
+apart for that reason, and the block now buffers at the pin every tile
+output that it loads beyond 4 fF. On the routed block of |top-run|, every pin check lies within 15 ps
+of flat timing: from -5.9 to +7.0 ps at SS and from -4.5 to +6.4 ps at FF,
+in both modes.
 
 Open items and estimates
 ------------------------
@@ -583,26 +586,18 @@ Open items and estimates
        edge. Keep-outs in the SRAM columns mended it at placement, but the
        top's global route did not close with them
      - |top-run|, ``runs/top-place-5.rst``
-   * - models against flat timing, FF
-     - two setup pin checks beyond 15 ps (+18.8 ps at
-       ``u_tile_3_3/east_rst``, +21.2 ps at ``u_tile_2_3/east_scan_out[1]``
-       in shift), both with over 500 ps of slack; cause not traced
-     - |top-run|
-   * - block clock skew
-     - 117.5 ps against 100 ps over all 124,345 registers, latest arrival
-       516.2 ps at SS against 595 ps (``make clock-tree``)
-     - |top-run|
    * - hold of the hops into the collector, FF
-     - holds by 14.4 ps (tile 1_3) in flat timing, the least margin of any
-       hop. Hold inside the block passes at every corner (+4.8 ps at FF in
-       flat timing)
+     - holds by 9.2 ps (tile 3_3) in flat timing, the least margin of any
+       hop (14.4 ps on the release build, before the collector's clock taps
+       were delayed to meet the block's skew). Hold inside the block passes
+       at every corner (+2.7 ps at FF in flat timing)
      - |top-run|
    * - hold margin inside the tile, FF
      - 111 endpoints in func and 71 in shift hold by only 3 to 6 ps, below
        the flow's 6 ps repair margin
      - |tile-run|
    * - IR drop share of the chip's grid
-     - none in the plan, 1.03% left by the measured figures
+     - none in the plan, 1.01% left by the measured figures
      - ``runs/tile-route-1.rst``, |top-run|
    * - router markers that sign-off does not judge
      - 4 shorts of one net with tile 2_3's abstract obstruction, 6 um
@@ -621,7 +616,7 @@ Open items and estimates
      - 2.5 mW for each SRAM, typical-only SRAM model
      - |top-run|
    * - static IR drop at the top
-     - 1.42% VDD, 1.52% VSS
+     - 1.43% VDD, 1.54% VSS
      - 2.5 mW for each SRAM
      - |top-run|
    * - timing through the SRAMs at SS and FF

@@ -38,7 +38,8 @@ is therefore given from the mean clock arrival at the port registers, not
 from the clock pin, and the integrating design should delay its own launch
 and capture clocks for these ports by about the same amount or budget for
 the difference. The figures below come from the top's sign-off run on the
-release build (``runs/release-1.0.rst``).
+build of ``runs/top-finish-1.rst`` (on the release build of
+``runs/release-1.0.rst``, ``clk`` read 376 ps at TT and 332 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,8 @@ release build (``runs/release-1.0.rst``).
    * - ``clk``
      - 1,151 (``act_*``, ``wt_*``, ``res_*``)
      - 459 ps
-     - 376 ps
-     - 332 ps
+     - 377 ps
+     - 333 ps
    * - ``hclk``
      - 53 (``ahb_*``)
      - 68 ps

@@ -250,3 +250,15 @@ column.
        of one net with tile 2_3's abstract obstruction); sign-off's routing
        check 0; DRC deck 0
      - 60,158 placed cells, 9,413 um2 (top); 44,693, 6,306 um2 (tile)
+   * - ``top-finish-1``
+     - top: the release build's route with the finish of commit
+       ``92859b7`` (clock taps balanced on the extraction, tile outputs
+       over 4 fF buffered at their pins)
+     - GDS, full sign-off
+     - +17.7
+     - 0
+     - +2.7
+     - 0
+     - 18 (router, as on ``release-1.0``); sign-off's routing check 0; DRC
+       deck 0
+     - 60,665 placed cells, 9,456 um2

@@ -11,33 +11,31 @@ feeders, the result collector and an AHB-Lite register block on its own
 ![Routed taa_array](runs/taa_array_routed.png)
 
 Release 1.0 is recorded in `runs/release-1.0.rst`. Both levels were built
-to GDS from an empty build folder, and each level's full `signoff run`
-passed every check:
+to GDS from an empty build folder, and `signoff run --release` gave
+`SIGNOFF PASS` at both levels. Three of the project's own checks missed on
+that build: the floorplan check's SRAM rule for bitmap SRAM 3, the models
+against flat timing (two FF setup pin checks 18.8 and 21.2 ps apart,
+against 15 ps), and the block clock's skew (117.5 ps against 100 ps).
 
-- `taa_tile`: `SIGNOFF PASS taa_tile: 27 passed`.
-- `taa_array`: all checks passed, but the verdict line read `SIGNOFF FAIL
-  taa_array (not signed off): 27 passed; failed: routing, slack`. The two
-  failed items were pending rows left over from `runs/top-route-8.rst`,
-  under which nothing failed any longer. The rows were removed.
+The current build (`runs/top-finish-1.rst`) keeps the release build's tile
+and the top's route, and runs the top's finish again with two new steps:
+the clock taps are balanced on the routed extraction, and each tile output
+that the top loads beyond the 4 fF of the tile's views gets a buffer at its
+pin. On that build:
 
-With the rows removed, `signoff run --release` gives `SIGNOFF PASS
-taa_array: 30 passed`, and on the same tile database `SIGNOFF PASS
-taa_tile: 28 passed`. **Both levels are signed off.**
+- the block clock's skew is 91.2 ps (`make clock-tree`, passes) and every
+  pin check of the models lies within 15 ps of flat timing
+  (`make model-vs-flat`, passes);
+- the tile's `signoff run --release` gives `SIGNOFF PASS taa_tile: 28
+  passed`; the top's full sign-off run passed every check but `levels`,
+  which failed because the tile's GDS had been merged again after the
+  tile's own sign-off. The top's run after the tile's is recorded in
+  `runs/top-finish-1.rst`, section Release runs;
+- of the project's own checks only the SRAM rule for bitmap SRAM 3 still
+  misses (`make top-check`, listed in `signoff/pending`).
 
-On the release build, setup is +20.5 ps at SS and hold +5.0 ps at FF.
-Sign-off's routing, DRC and LVS checks pass, and so do slew, clock slew,
-port skew, IR drop (1.52%) and the function checks. Three items of the
-project's own checks miss on the release build:
-
-- the floorplan check's SRAM rule for bitmap SRAM 3 (`make top-check`,
-  listed in `signoff/pending`);
-- the models against flat timing (`make model-vs-flat`): two FF setup pin
-  checks with large slack differ by up to 21.2 ps, against 15 ps;
-- the block clock's skew over all 124,345 registers (`make clock-tree`):
-  117.5 ps at SS, against 100 ps.
-
-The figures below come from that build, at commit `9a1de3b` for the
-layouts and `c67b13d` for the pending list.
+The figures below come from that build, at commit `7e0da92` for the
+layout and its checks.
 
 The RTL is frozen at commit `5f7c29b`; the RTL and testbench have not
 changed since. Any later change to `rtl/` needs a reason from a report, a
@@ -45,13 +43,13 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from the release build (`runs/release-1.0.rst`): the tile of
+Figures come from the build of `runs/top-finish-1.rst`: the tile of
 `runs/tile-route-3.rst` (tile inputs of commit `25293ba`, tile RTL unchanged
 since commit `85ce988`), the top of `runs/top-route-9.rst` with its finish
-on commit `9a1de3b`, both levels' full sign-off runs, whose figures are
-recorded in `runs/signoff.csv`, and `make own-timing` on the same build.
-Timing is with propagated clocks on extracted wires, 5% OCV and the
-specification's uncertainty.
+on commit `92859b7`, both levels' sign-off runs, whose figures are recorded
+in `runs/signoff.csv`, and `make own-timing` on the same build. Timing is
+with propagated clocks on extracted wires, 5% OCV and the specification's
+uncertainty.
 
 CI runs its steps in three groups side by side. From a fresh clone with an
 empty HOME, `bash .ci/run` passed on commit `370576f` (`ci: 13 passed, 0
@@ -68,20 +66,20 @@ stages after placement.
 | Compute clock, tile, SS | 1.0 GHz | setup +39.7 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.3 ps, routed and extracted (+6.4 ps TT, +9.3 ps SS) | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
-| Compute clock, top, SS | 1.0 GHz | setup +20.5 ps, +124.1 ps at TT, +175.2 ps at FF; scan outputs untimed for setup in functional mode, with a proof | top sign-off run; `make scan-outputs` |
-| Hold, top, FF | 0 ps | +5.0 ps, TT +10.1 ps and SS +9.7 ps; flat through the tiles +4.8 ps, every tile-to-tile hop at least +70.3 ps, feeder hops +39.4 ps and collector hops +14.4 ps | top sign-off run; `make flat-timing` |
+| Compute clock, top, SS | 1.0 GHz | setup +17.7 ps, +121.9 ps at TT, +172.7 ps at FF; scan outputs untimed for setup in functional mode, with a proof | top sign-off run; `make scan-outputs` |
+| Hold, top, FF | 0 ps | +2.7 ps, TT +9.8 ps and SS +10.0 ps; flat through the tiles +2.7 ps, every tile-to-tile hop at least +70.0 ps, feeder hops +41.3 ps and collector hops +9.2 ps | top sign-off run; `make flat-timing` |
 | Tile utilization and shape | 54%, 1.6:1 | 53.5% placed (60.7% routed), 1.602:1, 82.57 x 132.30 um | `make tile-check`, tile sign-off run |
 | Tile pins | west and east only, each east pin at its west twin | all 940 pins, twins exact | `make tile-check` |
 | Top layout | no channel within a chain, at most 10 um between chains | abutted chains, 8.24 um channels | `make top-check` |
-| SLVT share | at most 25% per level | tile 21.8%, top 10.4% (routed) | `make cell-mix` |
+| SLVT share | at most 25% per level | tile 21.8%, top 10.6% (routed) | `make cell-mix` |
 | Tile insertion delay and skew | at most 350 ps and 80 ps | mean 216.5 ps at the port registers, skew 47.4 ps | tile sign-off run |
-| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 516.2 ps at SS over all 124,345 registers through the tiles, skew 117.5 ps (fails); the top's own flops from 398.8 to 516.2 ps at SS, mean 459.1 ps (final report) | `make clock-tree`, top sign-off run |
-| Clock slew at the top's flops | at most 60 ps | 42.6 ps at TT at worst; port skew 40.9 ps at SS against 50 ps | top sign-off run |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.52% | sign-off runs |
+| Block clock, root to flop | at most 595 ps, skew 100 ps | latest 498.9 ps at SS over all 124,345 registers through the tiles, skew 91.2 ps; the top's own flops from 407.7 to 498.9 ps at SS, mean 459.2 ps (final report) | `make clock-tree`, top sign-off run |
+| Clock slew at the top's flops | at most 60 ps | 42.6 ps at TT at worst; port skew 38.6 ps at SS against 50 ps | top sign-off run |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.45%, top 1.54% | sign-off runs |
 | Power, top, at TT | no limit; each SRAM counted at 2.5 mW (estimate) | 343.0 mW on the workload, of which 317.5 mW in the tiles and SRAMs | top sign-off run |
 | Tile Liberty at SS, TT, FF | written, one corner a session | written from the routed tile, with derated checks and an early clock-to-output | `make tile-views` |
-| Models against flat timing | within 15 ps | on the release top, every hold check within 15 ps (-12.6 to +7.0 ps); setup within 15 ps at SS, but at FF `u_tile_3_3/east_rst` is +18.8 ps and, in shift, `u_tile_2_3/east_scan_out[1]` is +21.2 ps (fails) | `make model-vs-flat`, R4 |
-| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist of the release build | `make scan-flush` |
+| Models against flat timing | within 15 ps | every pin check within 15 ps: setup -5.9 to +6.4 ps, hold -4.5 to +7.0 ps over both modes at SS and FF (on the release build two FF setup checks missed, by 18.8 and 21.2 ps) | `make model-vs-flat`, R4 |
+| Scan chains | every flop but the synchronizers, flushed | 4 tile chains of 1,746 flops pass, and the top's 24 chains through all 16 tiles pass on the final netlist | `make scan-flush` |
 | Line and branch coverage | 90% | 100% (tile), 99.7% and 99.7% (top, routed run) | sign-off runs |
 | Mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 17 of 20; top 93.3% and 85.0% | sign-off runs |
 
@@ -102,11 +100,10 @@ Closed in this state of the repository:
   replacement and stitching, clock trees, placement and routing of both
   levels, and GDS of both.
 - The full sign-off runs of both levels on the release build
-  (`runs/release-1.0.rst`), with their figures recorded in
-  `runs/signoff.csv`. The tile's run ends `SIGNOFF PASS`. In the top's run
-  every check passes; the run itself failed only on the two pending rows
-  it had outgrown, which are now removed. The tile's timing models carry
-  the top's derates in their checks and an earliest clock-to-output arc
+  (`runs/release-1.0.rst`) and on the current build
+  (`runs/top-finish-1.rst`), with their figures recorded in
+  `runs/signoff.csv`. The tile's timing models carry the top's derates in
+  their checks and an earliest clock-to-output arc
   (`flow/taa_tile/model_arcs.tcl`, review finding R4).
 - The repair after routing at both levels (`flow/common/eco_route.tcl`):
   it extracts the routed database, repairs slew, setup and hold, and routes
@@ -115,6 +112,18 @@ Closed in this state of the repository:
   +20.5 ps and hold from -26.5 ps to +5.0 ps. A net that the slew repair
   leaves over the limit gets its own buffer. When the rounds end after an
   extraction, the router runs once more to write the wires' patches back.
+  On the current build it ran two rounds (3,381 and then 475 nets), which
+  took setup from -54.2 ps to +17.7 ps and hold from -26.5 ps to +2.7 ps.
+- The block clock's skew: each repair round reads every clock tap's flops
+  on its extraction, and takes a late tap's delay buffer out, gives its
+  clock gate the next size, or puts a delay buffer in front of an early
+  tap, until the block fits 100 ps less a 10 ps margin
+  (`flow/taa_array/eco.tcl`, `balance_taps`). From 117.5 ps on the release
+  build to 91.2 ps (`make clock-tree`).
+- The models against flat timing: each tile output that the top loads with
+  more than the 4 fF that the tile's views are written for gets a buffer at
+  its pin (`tile_output_buffers`, 145 buffers). Every pin check now lies
+  within 15 ps of flat timing (`make model-vs-flat`).
 - The top's register tree reaches the flops that face the tiles 25 ps before
   the tiles' port registers (20.3 ps at the tree on the release build). M7
   and M2 are kept clear at the chain-end tile edges.
@@ -143,32 +152,27 @@ Closed in this state of the repository:
 - Hand-off: `make handoff` builds all 19 views of both levels into
   `build/handoff/` from the signed-off databases and checks that none is
   missing or empty (`runs/release-1.0.rst`, Hand-off). The GDS files are
-  merged again on the way and carry a new date in their header.
+  merged again on the way and carry a new date in their header, so
+  sign-off must run after it: on the current build, the top's first run
+  failed its levels check because the tile's GDS had been merged again
+  after the tile's sign-off (`runs/top-finish-1.rst`). `make signoff` runs
+  the hand-off first.
 
 Open, with the items that `signoff/pending` lists:
 
 - **SRAM rule of the top's floorplan check** (`top_check_srams`). On the
-  release build the pin cells of bitmap SRAM 3 are centred on the far side
-  of its pin edge (19.0, 461.0 um); bitmap SRAMs 1 and 2 now pass. Three
+  release build, whose placement the current build keeps, the pin cells
+  of bitmap SRAM 3 are centred on the far side of its pin edge (19.0,
+  461.0 um); bitmap SRAMs 1 and 2 pass. Three
   attempts are recorded: per-chain fences stopped the global placer
   (GPL-0305); keep-outs in the SRAM columns mended the bitmap SRAMs, but the
   top's global route then kept 16 overflows; and with the sign columns
   also kept at 40% density every SRAM passed, but the top's own placed
   paths fell to -75.6 ps (`runs/top-place-5.rst`).
-- **Models against flat timing at FF** (`make model-vs-flat` on the release
-  build). Two setup pin checks with large slack differ by more than 15 ps:
-  `u_tile_3_3/east_rst` (+18.8 ps, func and shift) and
-  `u_tile_2_3/east_scan_out[1]` (+21.2 ps, shift). Every hold check is
-  within 15 ps. The cause was not traced.
-- **Block clock skew** (`make clock-tree` on the release build). Over all
-  124,345 registers, the clock arrives by 516.2 ps at SS with 117.5 ps of
-  skew, against 100 ps. The top's own flops span 398.8 to 516.2 ps. The
-  build of `runs/top-route-8.rst`, without the register tree's 25 ps lead,
-  missed by 0.2 ps. Which registers are early was not traced on this build.
 - **Router markers that sign-off does not judge.** After the last repair
   round the top's router keeps 4 shorts of one net (`net22276`) with tile
   2_3's abstract obstruction and the VDD pin, 6 um inside the tile's east
-  edge. Sign-off's routing, DRC and LVS checks pass on the same layout. A
+  edge, on the release build and on the current one. Sign-off's routing, DRC and LVS checks pass on the same layout. A
   buffer outside the tile's corner did not move the route: the global
   router still takes the net through gcells of zero capacity inside the
   tile, and why the 7.1 um channel east of the tile does not take it was
@@ -180,7 +184,16 @@ Open, with the items that `signoff/pending` lists:
   that the flow repairs to.
 - The release build did not run as one command from an empty build folder:
   its stages ran on several commits, each on files of the same content as
-  the release commit (`runs/release-1.0.rst`, Commits and build).
+  the release commit (`runs/release-1.0.rst`, Commits and build). The
+  current build reran only the top's finish, on a copy of the release
+  build's folder; no build of the current commit has run from an empty
+  folder.
+- Margins that the current build's finish took: hold at FF is +2.7 ps
+  (+5.0 ps on the release build), and the hop from tile 3_3 into the
+  collector holds by 9.2 ps in flat timing (17.4 ps before), as the delay
+  buffers in front of the collector's taps clock its flops later. In the
+  finish's second round, 16 of the buffered tile outputs still carried
+  more than 4 fF and got a second buffer; why was not read.
 - Mutant survivors change nothing that a port shows in legal use. They stay
   listed because sign-off's own proof of that did not finish (Yosys was
   stopped for memory). In the tile's run, `u_drain.beat_valid` stuck at 0 in
