@@ -25,7 +25,8 @@ Release 1.0 (``runs/release-1.0.rst``) holds both levels, signed off by
 ``signoff run --release``. The figures here come from the current build
 (|top-run|), which keeps the release build's tile (|tile-run|) and the
 top's route, and runs the top's finish again: it balances the block's clock
-and buffers the tile outputs that the top loads beyond the tile views' 4 fF. What is still open or estimated is listed under Open items
+and buffers the tile outputs that the top loads beyond the tile views' 4 fF.
+``signoff run --release`` signed off both levels of that build too. What is still open or estimated is listed under Open items
 and estimates.
 
 .. figure:: ../runs/taa_array_routed.png

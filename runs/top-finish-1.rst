@@ -258,5 +258,17 @@ On the GDS files as they stand after it:
 
 With the tile judged, the power check counts each tile with the 17.14 mW
 of its own run, and the block's figure is 343.0 mW again (317.5 mW in the
-tiles and SRAMs). The top's ``signoff run --release`` was started on the
-same files at the same time; its verdict follows when it ends.
+tiles and SRAMs). The top's release run, started on the same files at the
+same time (47 minutes at 8 cores, 38 of them in DRC), on commit
+``7e0da92`` for the layout and its inputs:
+
+::
+
+    signoff run -j 8 signoff/taa_array.toml --release --out build/signoff/taa_array
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS taa_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels of this build are signed off. Its figures equal those of the
+first run above, and the power is 343.0 mW. IR drop is 1.43% on VDD and
+1.54% on VSS.
