@@ -259,7 +259,7 @@ On the GDS files as they stand after it:
 With the tile judged, the power check counts each tile with the 17.14 mW
 of its own run, and the block's figure is 343.0 mW again (317.5 mW in the
 tiles and SRAMs). The top's release run, started on the same files at the
-same time (47 minutes at 8 cores, 38 of them in DRC), on commit
+same time (42 minutes at 8 cores, the DRC check ending last), on commit
 ``7e0da92`` for the layout and its inputs:
 
 ::
