@@ -272,3 +272,12 @@ same time (42 minutes at 8 cores, the DRC check ending last), on commit
 Both levels of this build are signed off. Its figures equal those of the
 first run above, and the power is 343.0 mW. IR drop is 1.43% on VDD and
 1.54% on VSS.
+
+After the release run, ``make timing-selftest TIMING_THREADS=4`` took the
+release run's netlists and parasitics, ran the four flat and model
+sessions again, and failed each check on each of its eleven bad inputs
+(``selftest: 0 checks passed on a bad input``). The judges of
+``make own-timing``, run again on those sessions, gave the figures above:
+block skew 91.2 ps, models within -5.9 to +7.0 ps of flat timing, the
+collector hop from tile 3_3 at 9.2 ps. CI passed from a fresh clone with an
+empty HOME on commit ``6ab017e`` (``ci: 13 passed, 0 failed``, 1,309 s).

@@ -52,9 +52,9 @@ with propagated clocks on extracted wires, 5% OCV and the specification's
 uncertainty.
 
 CI runs its steps in three groups side by side. From a fresh clone with an
-empty HOME, `bash .ci/run` passed on commit `370576f` (`ci: 13 passed, 0
-failed`, 1,388 s). CI does not run the repair after routing or the
-stages after placement.
+empty HOME, `bash .ci/run` passed on commit `6ab017e` (`ci: 13 passed, 0
+failed`, 1,309 s, beside the timing self-test). CI does not run the repair
+after routing or the stages after placement.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -148,7 +148,8 @@ Closed in this state of the repository:
   simulation through every chain (`make scan-flush`, whose self-test shows
   it failing on a cut, swapped or inverted chain) and the timing scripts
   (`make own-timing`, whose self-test, `make timing-selftest`, fails on
-  each of its eleven bad inputs on the build of `runs/top-route-6.rst`).
+  each of its eleven bad inputs, on the build of `runs/top-route-6.rst` and
+  again on the build of `runs/top-finish-1.rst`).
 - Hand-off: `make handoff` builds all 19 views of both levels into
   `build/handoff/` from the signed-off databases and checks that none is
   missing or empty (`runs/release-1.0.rst`, Hand-off). The GDS files are
