@@ -230,8 +230,9 @@ Python 3 with NumPy.
 
 Build results go to `build/`, which can be a link to a folder elsewhere. CI
 runs its steps in three groups side by side on 15 cores and keeps each
-step's log in `build/ci/`. Its last full run took about 34 minutes, most of
-it the two placements with the top's mutant run beside them.
+step's log in `build/ci/`. Its last full run, on commit `6ab017e`, took
+1,309 s, most of it the two placements with the top's mutant run beside
+them.
 
 The main bench is `tb/taa_array_tb.sv` with ten runs; the crossing sweeps
 that do not fit in its twelve runs are in the second bench,
