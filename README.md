@@ -194,7 +194,10 @@ Open, with the items that `signoff/pending` lists:
   collector holds by 9.2 ps in flat timing (17.4 ps before), as the delay
   buffers in front of the collector's taps clock its flops later. In the
   finish's second round, 16 of the buffered tile outputs still carried
-  more than 4 fF and got a second buffer; why was not read.
+  more than 4 fF and got a second buffer, some with both buffers within
+  6 um of the pin; the step would add one in every further round, and
+  should leave a pin alone whose only load is already its buffer
+  (`runs/top-finish-1.rst`).
 - Mutant survivors change nothing that a port shows in legal use. They stay
   listed because sign-off's own proof of that did not finish (Yosys was
   stopped for memory). In the tile's run, `u_drain.beat_valid` stuck at 0 in
