@@ -131,12 +131,12 @@ second buffer at the pin. Read on the final database after the run: the
 second buffers sit on the ``east_rst`` and ``east_scan_out[1]`` pins of the
 four last tiles and on a few of tile 1_3's and 2_3's ``east_res_data``
 pins. On the ``east_rst`` and ``east_scan_out[1]`` pins both buffers stand
-2.2 to 5.6 um from the pin, so the net from the pin to a buffer that close
-still read over 4 fF; where that capacitance lies (the pin's access or the
-stub's route) was not read. The step buffers such a pin again in every
-round, so a finish with more rounds would stack more buffers there: a
-pin whose only load is already a buffer of this step should be left
-alone. Of the buffers next to a pin, half stand within 2.5 um of it and
+2.2 to 5.6 um from the pin, so round 2's extraction read over 4 fF on a
+net to a buffer that close; the route that round 1 gave it was not read.
+In the finish's own final extraction (``6_final.spef``) the nets from
+``u_tile_3_3/east_rst``, ``u_tile_0_3/east_scan_out[1]`` and
+``u_tile_1_3/east_res_data[2]`` to their buffers carry 0.29, 0.23 and
+0.28 fF. Of the buffers next to a pin, half stand within 2.5 um of it and
 the farthest 18.9 um (tile 1_3's ``east_res_data[3]``). The corner buffer on ``net22276`` went in
 again in each round, as on the release build, and did not move its short.
 The router ended with the release build's 18 markers: 3 shorts of

@@ -195,8 +195,7 @@ Open, with the items that `signoff/pending` lists:
   buffers in front of the collector's taps clock its flops later. In the
   finish's second round, 16 of the buffered tile outputs still carried
   more than 4 fF and got a second buffer, some with both buffers within
-  6 um of the pin; the step would add one in every further round, and
-  should leave a pin alone whose only load is already its buffer
+  6 um of the pin; how round 1 routed those short nets was not read
   (`runs/top-finish-1.rst`).
 - Mutant survivors change nothing that a port shows in legal use. They stay
   listed because sign-off's own proof of that did not finish (Yosys was
