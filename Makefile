@@ -153,20 +153,37 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$passed -eq $(words $(CI_STEPS)) ]
 
-# Sign-off of every level, then the project's own checks. Both levels are
-# built to GDS first, the tile with its hand-off views. Every check runs, and
-# the target fails if any of them did. Each level's figures go to
-# runs/signoff.csv.
+# Sign-off of every level, then the project's own checks. The tile is built
+# to GDS with its hand-off views first. Its sign-off run and floorplan check
+# then go beside the top's build, which reads none of their files, and the
+# top's sign-off run, followed by the flat timing checks that read its
+# parasitics, beside the other checks. The side's output is printed whole
+# when it ends. Every check runs, and the target fails if any of them did.
+# Each level's figures go to runs/signoff.csv.
 signoff-tile:
 	signoff run -j $(SIGNOFF_CORES) signoff/taa_tile.toml --record --out build/signoff/taa_tile
 
 signoff-top:
 	signoff run -j $(SIGNOFF_CORES) signoff/taa_array.toml --record --out build/signoff/taa_array
 
+SIGNOFF_LOGS := build/signoff-logs
+signoff_make  = $(MAKE) --no-print-directory
+
+signoff: SHELL := /bin/bash
 signoff:
-	$(MAKE) --no-print-directory tile-handoff
-	$(MAKE) --no-print-directory top-views
-	$(MAKE) --no-print-directory -k signoff-tile signoff-top xcheck tile-check top-check scan-flush own-timing
+	$(signoff_make) tile-handoff
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(signoff_make) -k signoff-tile tile-check > $(SIGNOFF_LOGS)/tile.log 2>&1 & side=$$!; \
+	$(signoff_make) top-views; top=$$?; \
+	wait $$side; tile=$$?; cat $(SIGNOFF_LOGS)/tile.log; \
+	if [ $$top -ne 0 ]; then echo "signoff: the top did not build; its checks did not run"; exit 1; fi; \
+	$(signoff_make) -k signoff-top own-timing > $(SIGNOFF_LOGS)/top.log 2>&1 & side=$$!; \
+	$(signoff_make) -k xcheck top-check scan-flush; checks=$$?; \
+	wait $$side; signed=$$?; cat $(SIGNOFF_LOGS)/top.log; \
+	echo "signoff: tile sign-off and floorplan check $$([ $$tile -eq 0 ] && echo passed || echo failed);" \
+		"top sign-off and own timing $$([ $$signed -eq 0 ] && echo passed || echo failed);" \
+		"xcheck, top floorplan check and scan flush $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
+	[ $$tile -eq 0 ] && [ $$signed -eq 0 ] && [ $$checks -eq 0 ]
 
 # Hand-off to chip integration: every view of both levels, built from the
 # routed databases into one folder. handoff-check runs the last step alone,
