@@ -360,7 +360,7 @@ module taa_array_tb;
       begin
         repeat (5) @(posedge hclk);
         #0.4;
-        env.fabric_reset_now(4);
+        env.fabric_reset_now(4, FABRIC_RESET_MIN_CLK);
       end
     join
     env.first_access_while_stale("fabric reset in mid-traffic");

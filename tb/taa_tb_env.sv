@@ -929,10 +929,10 @@ module taa_tb_env
     compute_reset_now(cycles);
   endtask
 
-  // Pulls hresetn low now for the given number of hclk cycles
-  task automatic fabric_reset_now(input int cycles);
+  // Pulls hresetn low now for the given number of hclk cycles plus clk cycles
+  task automatic fabric_reset_now(input int cycles, input int clk_cycles = 0);
     real hold_ns;
-    hold_ns = cycles * 2.0 * HCLK_HALF_NS + 0.011;
+    hold_ns = cycles * 2.0 * HCLK_HALF_NS + clk_cycles * period_ns + 0.011;
     hresetn = 1'b0;
     fabric_resets++;
     started_model = 0;
@@ -1051,9 +1051,9 @@ module taa_tb_env
   // Applies one of the resets, or both, at their minimum length
   task automatic minimum_reset(input int kind);
     if (kind != 0)
-      fabric_reset_now(3);
+      fabric_reset_now(FABRIC_RESET_MIN_HCLK, FABRIC_RESET_MIN_CLK);
     if (kind != 1)
-      compute_reset_now(3);
+      compute_reset_now(COMPUTE_RESET_MIN_CLK);
   endtask
 
   // START for the next pass, with a minimum reset a given number of hclk cycles after its

@@ -18,6 +18,12 @@ package taa_tb_pkg;
 
   localparam int OVERFLOW_IRQ = 1;
 
+  // Shortest reset pulses that the interface allows (section Resets): rst_n three clk cycles,
+  // hresetn three hclk cycles plus six clk cycles
+  localparam int COMPUTE_RESET_MIN_CLK = 3;
+  localparam int FABRIC_RESET_MIN_HCLK = 3;
+  localparam int FABRIC_RESET_MIN_CLK = 6;
+
   localparam int ORDER_ROUND_ROBIN = 0;
   localparam int ORDER_UP = 1;
   localparam int ORDER_DOWN = 2;
