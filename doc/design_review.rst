@@ -41,7 +41,10 @@ of them pass in the full sign-off run of ``runs/top-route-8.rst``.
      - serious
      - Four-phase command handshake idle low on both sides, both ends of a
        crossing held in reset while either domain is, and event receivers
-       that reload without an event during reset and three cycles after.
+       that reload without an event during reset and three cycles after,
+       with a fabric reset long enough for the compute domain's answer to
+       come back inside those cycles (Ageratum-TAA interface, section
+       Resets).
      - testbench runs ``test=fabric_reset`` and ``test=min_reset``, and the
        reset testbench's ``test=start_crossing`` and
        ``test=completion_crossing`` sweeps

@@ -21,13 +21,16 @@ compute clock ``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at
 The ports and registers are specified in the Ageratum-TAA interface
 document, and the inside of the block in the Ageratum-TAA specification.
 
-Release 1.0 (``runs/release-1.0.rst``) holds both levels, signed off by
-``signoff run --release``. The figures here come from the current build
-(|top-run|), which keeps the release build's tile (|tile-run|) and the
-top's route, and runs the top's finish again: it balances the block's clock
-and buffers the tile outputs that the top loads beyond the tile views' 4 fF.
-``signoff run --release`` signed off both levels of that build too. What is still open or estimated is listed under Open items
-and estimates.
+The design is not signed off. The project's floorplan check still misses
+its SRAM rule for bitmap SRAM 3 (a pending item), and no build of the
+current commit has run ``make signoff`` from an empty build folder. On the
+build of release 1.0 (``runs/release-1.0.rst``) and on the current build
+(|top-run|), ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels.
+The figures here come from the current build, which keeps the release
+build's tile (|tile-run|) and the top's route, and runs the top's finish
+again: it balances the block's clock and buffers the tile outputs that the
+top loads beyond the tile views' 4 fF. What is still open or estimated is
+listed under Open items and estimates.
 
 .. figure:: ../runs/taa_array_routed.png
 
@@ -40,8 +43,8 @@ Views
 ``make handoff`` builds every view from a checkout into ``build/handoff/``,
 one folder per level, and fails if any view is missing or empty
 (``make handoff-check HANDOFF=DIR`` runs that last check alone on any
-folder). No view is kept in the repository. The tile's views come from its
-routed and signed-off database, the block's from its routed database.
+folder). No view is kept in the repository. The views of each level come
+from its routed database, the one that its sign-off run reads.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +64,8 @@ routed and signed-off database, the block's from its routed database.
    * - ``taa_tile``
      - Liberty
      - ``taa_tile_slow.lib``, ``taa_tile_typ.lib``, ``taa_tile_fast.lib``
-     - SS, TT and FF, the models that the block was built and signed off with
+     - SS, TT and FF, the models that the block was built with and that its
+       sign-off run reads
    * - ``taa_tile``
      - netlist
      - ``taa_tile.v``
@@ -212,8 +216,10 @@ because there is no channel to route in. The wires are then pin to pin, and
 nothing can be inserted on them, so the hold margins of the port budgets
 below are all the hop has. The NoC abuts the north edge in the same way,
 with its weight outputs and its ``wt_ready`` input on the block's M5 pins
-over the west strip (x = 3.0 to 52.9 um). Nothing is planned to abut the
-east and south edges.
+over the west strip (x = 3.0 to 52.9 um). For the block's rated
+throughput the NoC must send the weight beats of each group interleaved beat
+by beat (Ageratum-TAA interface, section Weight streams). Nothing is planned
+to abut the east and south edges.
 
 Power
 -----
@@ -376,10 +382,11 @@ same way.
 ``clk`` and ``hclk`` are asynchronous to each other. Every crossing between
 them is inside the block, through two-flop synchronizers and a four-phase
 handshake, and the block bounds each such path to one ``clk`` period without
-clock latency, so the chip need not relate the two clocks. ``rst_n`` and
-``hresetn`` are asynchronous to both clocks. In scan shift both clocks run at
-100 MHz, and no chain crosses between them, so the tester need not align
-them either.
+clock latency, so the chip need not relate the phases of the two clocks. Their
+frequencies must stay in the range that the Ageratum-TAA interface gives in
+section Clocks and resets. ``rst_n`` and ``hresetn`` are asynchronous to both
+clocks. In scan shift both clocks run at 100 MHz, and no chain crosses between
+them, so the tester need not align them either.
 
 Resets
 ------
@@ -399,17 +406,19 @@ hold check, so the chip can drive it from any clock or none.
      - Ends
    * - ``rst_n``
      - ``clk``
-     - three ``clk`` cycles, with ``clk`` running
+     - three ``clk`` cycles, with both clocks running
      - at the third or fourth ``clk`` edge after the fall
      - at the 32nd ``clk`` edge after the synchronized rise
    * - ``hresetn``
      - ``hclk``
-     - three ``hclk`` cycles, with ``hclk`` running
+     - three ``hclk`` cycles plus six ``clk`` cycles, with both clocks
+       running
      - at the third or fourth ``hclk`` edge after the fall
      - two ``hclk`` cycles after the rise, never more than three
 
-At power-up, both clocks are started and both resets held low for at least
-three cycles of their clocks. They can then be released in either order.
+At power-up, both clocks are started, ``rst_n`` is held low for at least
+three ``clk`` cycles and ``hresetn`` for at least three ``hclk`` cycles plus
+six ``clk`` cycles. They can then be released in either order.
 An AHB-Lite access in the first cycle after ``hresetn`` rises is completed,
 with wait states until the register block has left reset. ``act_ready`` and
 ``wt_ready`` stay low while the compute domain is in reset, and

@@ -29,8 +29,11 @@ Clocks and resets
      - in
      - fabric reset, active low, asynchronous to every clock
 
-Both clocks must run while their reset is low. The ``act_*``, ``wt_*`` and
-``res_*`` ports belong to ``clk`` and the ``ahb_*`` ports to ``hclk``.
+Both clocks must run while either reset is low. Either clock may run below
+its rated frequency, with the ``hclk`` period at most ten ``clk`` periods;
+the crossings hold at any phase between the clocks in that range. The
+``act_*``, ``wt_*`` and ``res_*`` ports belong to ``clk`` and the ``ahb_*``
+ports to ``hclk``.
 
 The block's port registers are clocked well after the clock pins, because
 the top's tree is balanced to the tiles' own trees. Input and output timing
@@ -207,11 +210,21 @@ passes. For each chain and group:
 
 Every beat of group g, to all eight destinations, must be sent before any beat
 of group g + 1. Within a group the eight destinations may be interleaved in
-any way, each in its own stream order. A sender that keeps this rule never
-deadlocks. The reason is that a ring holds at least eight groups even at all
-nonzero weights (32 sign words a group), while a chain that waits for group g
-has consumed everything before group g - 1, so no ring that the port waits on
-is full.
+any way, each in its own stream order. The rate in Throughput needs them
+interleaved beat by beat, one beat to each destination with beats left in
+the group in turn, because a ring takes a bitmap beat at most every third
+cycle and a sign beat at most every fifth, and the port waits on the ring of
+the beat at its head. On the specification's workload (K = 512, 40% zero
+weights, seed 1), with a weight beat offered in every cycle from 1,500
+cycles before ``START``, beats in turn give 0.485 chunks a cycle, a group
+sent one destination after another 0.154 (0.196 at K = 128), single beats to
+destinations drawn at random 0.337, and bursts of one to six beats to one
+destination 0.179 (``runs/weight-order-1.rst``).
+
+A sender that keeps the group rule never deadlocks. The reason is that a
+ring holds at least eight groups even at all nonzero weights (32 sign words
+a group), while a chain that waits for group g has consumed everything
+before group g - 1, so no ring that the port waits on is full.
 
 Weights may be sent before the start command of their pass. A weight beat that
 breaks the order rule is not detected. It gives wrong sums and can stall the
@@ -224,6 +237,15 @@ A pass gives 256 result beats, one for each row i and token pair p
 (tokens 2p and 2p+1). The order of beats within a pass is free, and the
 beats of two passes can interleave, because each beat carries its row, its
 token pair and its pass number.
+
+With ``res_ready`` held high, the last beat of a pass leaves about 300
+cycles after the pass's last activation chunk or the previous pass's last
+beat, whichever is later: 256 beats, the eight tokens of the last column
+chunk (which the feeder holds until the previous pass's drain commands have
+gone out), the tiles' pipeline and the first drain's round trip. This bound
+is reckoned from the schedule in the Ageratum-TAA specification, not proven;
+the longest seen is 294 cycles, at all-nonzero weights
+(``runs/weight-order-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +268,16 @@ Registers
 
 The register block is an AHB-Lite slave. It decodes ``ahb_haddr[11:0]`` and
 accepts only word accesses (``ahb_hsize`` = 2) to word-aligned addresses.
-Burst and protection signals are not used. Reads and writes to
-``IRQ_STATUS`` and ``IRQ_ENABLE`` complete with no wait state. Writes to
-``CTRL`` and ``PASS_LEN`` take one wait state, because whether they are
-refused depends on the write data. An access in the first cycles after
-``hresetn`` rises can take more (see Resets). A read that follows a write
-returns the written value.
+Burst and protection signals are not used. Reads of every register, and
+writes to ``IRQ_STATUS`` and ``IRQ_ENABLE``, complete with no wait state.
+Writes to ``CTRL`` and ``PASS_LEN`` take one wait state, because whether they
+are refused depends on the write data, and a refused one takes its wait
+state and then the two-cycle ERROR. An access in the first cycles after
+``hresetn`` rises can take more (see Resets). A read returns the registers
+as they are after the edge that ends its address phase (the bits of
+``STATUS`` that come through synchronizers as they were before it), so a
+read right behind a write returns the written value, and ``ahb_irq`` changes
+at the same edge as ``IRQ_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +394,8 @@ effect, for:
 - an address at or above 0x20, or one that is not word aligned
 - an access whose ``ahb_hsize`` is not 2
 - a write to ``STATUS``, ``PASSES_STARTED``, ``PASSES_DONE`` or ``ID``
-- a write of 0 or of more than 512 to ``PASS_LEN``
+- a write to ``PASS_LEN`` whose K field is 0 or more than 512 (bits above
+  the field are not judged)
 - a write with ``START`` set while ``CMD_BUSY``, ``COMPUTE_RESET`` or
   ``STALE`` is set
 
@@ -381,19 +408,66 @@ high. ``PASS_LEN`` may be written at any time. A start command carries the
 value that ``PASS_LEN`` held when ``START`` was written, so a later write does
 not change a pass that has been started.
 
+What crosses between the clocks shows in the registers with the latency
+below, from the RTL. Edges are counted from the edge named, and a read whose
+address phase ends at the edge given or later returns the new value. The
+later edge applies where a synchronizer resolves a cycle late or the
+crossing delay carries the change past the first edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Shows as
+     - Edge
+   * - ``START`` written, with room in the pass queue
+     - the compute domain takes the command
+     - 4th or 5th ``clk`` edge after the ``hclk`` edge that ends the write's
+       data phase
+   * - the compute domain takes a command
+     - ``PASSES_STARTED`` counts
+     - 3rd or 4th ``hclk`` edge after the ``clk`` edge that takes it
+   * - ``PASSES_STARTED`` counts
+     - ``CMD_BUSY`` reads 0
+     - 3rd or 4th ``hclk`` edge after the 3rd or 4th ``clk`` edge after the
+       count
+   * - the 256th result beat of a pass is taken at the port
+     - ``PASSES_DONE`` and ``IRQ_STATUS.PASS_DONE`` count, ``ahb_irq`` rises
+       if enabled
+     - 3rd or 4th ``hclk`` edge after the ``clk`` edge one cycle after the
+       edge that takes the beat
+   * - the same beat, with no other pass held
+     - ``COMPUTE_BUSY`` reads 0
+     - 3rd or 4th ``hclk`` edge after the ``clk`` edge two cycles after the
+       edge that takes the beat
+   * - the compute domain enters or leaves reset
+     - ``COMPUTE_RESET`` reads 1 or 0
+     - 3rd or 4th ``hclk`` edge after the ``clk`` edge where it does
+
 Resets
 ------
 
 Each reset pin is synchronized on both edges by two flops of its own clock, so
 its effect begins at the third or fourth edge of that clock after the pin
-falls. A pulse must last at least three cycles of its clock, with the clock
-running. A shorter pulse is not allowed.
+falls. A ``rst_n`` pulse must last at least three ``clk`` cycles, and an
+``hresetn`` pulse at least three ``hclk`` cycles plus six ``clk`` cycles,
+with both clocks running. A shorter pulse is not allowed. The fabric reset's
+length covers the compute domain's answer to it: the synchronized copy of
+the reset clears the completion toggle and forces ``COMPUTE_BUSY`` within
+three ``clk`` cycles, the answer comes back within three ``hclk`` cycles,
+and each crossing path may take the 1 ns that the constraints allow. With
+the synchronizers resolving a cycle late, a pulse of two ``hclk`` cycles
+plus three ``clk`` cycles plus 2 ns brings that answer inside the three
+``hclk`` cycles after the reset for which the register block hides it, and
+the minimum leaves at least 3 ns more.
 
 Compute reset (``rst_n``)
   The compute domain enters reset at the third or fourth ``clk`` edge after
   ``rst_n`` falls, and leaves it at the 32nd edge after the synchronized
   ``rst_n`` rises. ``act_ready``, ``wt_ready`` and ``res_valid``
   fall at the same edge as the reset begins and stay low for the whole reset.
+  ``wt_ready`` rises at the edge where the reset ends, and ``act_ready`` once
+  a pass is armed.
   Transfers taken in the cycles between the fall of ``rst_n`` and that edge
   are discarded with the rest of the compute state. A compute reset
   aborts every pass, empties the weight rings and the result buffer, and
@@ -402,7 +476,10 @@ Compute reset (``rst_n``)
   domain, ``STATUS.COMPUTE_RESET`` is set while the compute domain is in
   reset, a start command that was crossing is dropped without being counted,
   and ``START`` is refused with ERROR. ``PASSES_DONE`` does not count the
-  aborted passes.
+  aborted passes. A pass whose last result beat leaves less than one
+  ``hclk`` period before ``rst_n`` falls, or after, may or may not be counted
+  in ``PASSES_DONE``, as the completion or the copy of the reset reaches the
+  fabric domain first.
 
 Fabric reset (``hresetn``)
   The registers return to their reset values. ``ahb_hreadyout`` is high in
@@ -414,7 +491,10 @@ Fabric reset (``hresetn``)
   send their results. ``STATUS.STALE`` is set by the reset and clears once
   ``COMPUTE_BUSY`` reads 0. ``COMPUTE_BUSY`` reads 1 for the first three
   ``hclk`` cycles after the fabric reset, so that a pass taken just before
-  the reset is seen before ``STALE`` clears. While ``STALE`` is set,
+  the reset is seen before ``STALE`` clears. After those cycles
+  ``COMPUTE_BUSY`` follows the compute domain with the latency given in
+  Registers, so ``STALE`` can read 1 for longer when ``clk`` is slow. While
+  ``STALE`` is set,
   ``START`` is refused with ERROR, and pass completions are not counted in
   ``PASSES_DONE`` and raise no interrupt. A start command that was crossing is
   either taken by the compute domain before the reset reaches it, in which
@@ -461,6 +541,9 @@ Throughput
 A token chunk takes c cycles in every tile, where c is the largest, over the
 tile's four rows, of ceil(nonzeros / L) for L adder lanes per row, and at
 least 1. The activation port therefore runs at about 0.45 transfers a cycle
-at 40% zero weights (Ageratum-TAA specification, section Throughput), and the
-result port needs 256 cycles a pass, which bounds passes shorter than about
-15 column chunks.
+at 40% zero weights (Ageratum-TAA specification, section Throughput), when
+the weight beats of each group are interleaved beat by beat as Weight
+streams says. Passes of one column chunk back to back take 274 cycles each,
+256 result beats and 18 idle cycles (280 at all-nonzero weights,
+``runs/weight-order-1.rst``), which bounds passes shorter than about 17
+column chunks.

@@ -312,17 +312,19 @@ The collector is held in reset from the internal reset's start until the
 beat of an aborted pass can reach the result port.
 
 Commands cross from ``hclk`` to ``clk`` by a four-phase request and
-acknowledge, with K held stable on the request side. Pass completions and
-tile faults cross from ``clk`` to ``hclk``. A completion is an event (a
-toggle and a synchronizer), and the fault flag and ``COMPUTE_BUSY`` are
-levels. While either domain is in reset, both ends of every crossing are
-held in reset, the far end through a synchronized copy of that reset. An
-event receiver reloads its previous-value flop without reporting an event
-while in reset and for three cycles after, so an event in flight at a reset
-is dropped and none is invented. After a fabric reset the register block
-refuses starts and ignores completions until ``COMPUTE_BUSY`` has been seen
-low (the ``STALE`` bit), so a pass started before the reset is never counted
-against a pass started after it.
+acknowledge, with K held stable on the request side. Pass completions and tile
+faults cross from ``clk`` to ``hclk``. A completion is an event (a toggle and
+a synchronizer), and the fault flag and ``COMPUTE_BUSY`` are levels. While
+either domain is in reset, both ends of every crossing are held in reset, the
+far end through a synchronized copy of that reset. An event receiver reloads
+its previous-value flop without reporting an event while in reset and for
+three cycles after, so an event in flight at a reset is dropped and none is
+invented, as long as each reset lasts its minimum (Ageratum-TAA interface,
+section Resets): the fabric reset's covers the round trip of its copy through
+the compute domain. After a fabric reset the register block refuses starts and
+ignores completions until ``COMPUTE_BUSY`` has been seen low (the ``STALE``
+bit), so a pass started before the reset is never counted against a pass
+started after it.
 
 Clocks
 ------
@@ -482,10 +484,12 @@ Throughput
 
 The reference model (``model/taa_model.py``) runs the schedule above cycle by
 cycle, with the activation port always offered, the weight rings always ahead
-and the result port always ready. The figure is the number of accepted
-activation chunks less one, divided by the cycles from the first acceptance to
-the last, over one pass of K = 512 at 40% zero weights. Seed 1 is the
-testbench's workload.
+and the result port always ready. In the RTL the rings stay ahead when the
+weight beats of each group are interleaved beat by beat, one to each
+destination in turn (Ageratum-TAA interface, section Weight streams). The
+figure is the number of accepted activation chunks less one, divided by the
+cycles from the first acceptance to the last, over one pass of K = 512 at 40%
+zero weights. Seed 1 is the testbench's workload.
 
 .. list-table::
    :header-rows: 1

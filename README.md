@@ -27,19 +27,27 @@ pin. On that build:
   pin check of the models lies within 15 ps of flat timing
   (`make model-vs-flat`, passes);
 - `signoff run --release` gives `SIGNOFF PASS taa_tile: 28 passed` and
-  `SIGNOFF PASS taa_array: 30 passed`. **Both levels of this build are
-  signed off.** The top's first full run before them had failed only its
-  `levels` check, because the tile's GDS had been merged again after the
-  tile's own sign-off (`runs/top-finish-1.rst`, Release runs);
+  `SIGNOFF PASS taa_array: 30 passed`. The top's first full run before them
+  had failed only its `levels` check, because the tile's GDS had been merged
+  again after the tile's own sign-off (`runs/top-finish-1.rst`, Release
+  runs);
 - of the project's own checks only the SRAM rule for bitmap SRAM 3 still
   misses (`make top-check`, listed in `signoff/pending`).
 
-The figures below come from that build, at commit `7e0da92` for the
-layout and its checks.
+**The design is not signed off.** Sign-off needs one `make signoff` from a
+clean checkout that gives `SIGNOFF PASS` at every level with every one of
+the project's own checks passing. The SRAM rule above still misses, and no
+build of the current commit has run `make signoff` from an empty build
+folder.
 
-The RTL is frozen at commit `5f7c29b`; the RTL and testbench have not
-changed since. Any later change to `rtl/` needs a reason from a report, a
-review or a failing test.
+The figures below come from the build of `runs/top-finish-1.rst`, at
+commit `7e0da92` for the layout and its checks.
+
+The RTL is frozen at commit `5f7c29b` and has not changed since. Any later
+change to `rtl/` needs a reason from a report, a review or a failing test.
+The testbench has changed since only where its resets run at their minimum
+length: the fabric reset's minimum is now three `hclk` cycles plus six
+`clk` cycles (Ageratum-TAA interface, section Resets).
 
 ## Targets and results
 
@@ -58,11 +66,11 @@ after routing or the stages after placement.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput per tile, 40% zero weights | at least 0.45 chunks per cycle | 0.4852 (RTL, K = 512) | `signoff run --only bench`, run `test=workload` |
+| Throughput per tile, 40% zero weights | at least 0.45 chunks per cycle | 0.4852 (RTL, K = 512, weight beats of each group interleaved in turn, as the interface requires for this rate) | `signoff run --only bench`, run `test=workload` |
 | Modelled throughput, five weight sets | at least 0.455 (sizing rule) | 0.4838 lowest at 13 lanes | `python3 model/taa_model.py table` |
 | Lanes per row | 8 to 16, planned 12 | 13, by the sizing rule | runs/lanes-sizing.rst |
-| Tile cells | planned 29,000, sign-off allows 58,000 | 37,680 synthesized, 44,694 routed | tile sign-off run |
-| Top's own cells | planned 30,000, sign-off allows 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
+| Tile cells | planned 29,000 (38,000 after the lanes were sized); limit 58,000, and sign-off allows 1.5 times that, 87,000 | 37,680 synthesized, 44,694 routed | tile sign-off run |
+| Top's own cells | planned 15,000 (43,000 after the first synthesis); limit 30,000, and sign-off allows 1.5 times that, 45,000 | 42,310 (buffers and ties aside) | top sign-off run |
 | Compute clock, tile, SS | 1.0 GHz | setup +39.7 ps, routed and extracted | tile sign-off run |
 | Hold, tile, FF | 0 ps | +3.3 ps, routed and extracted (+6.4 ps TT, +9.3 ps SS) | tile sign-off run |
 | Placed timing at SS, ideal clocks | no worse than -50 ps | tile +63.9 ps (`runs/tile-place-2.rst`); top's own paths -14.7 ps (-54.7 ps before the setup repair on the placement), paths to and from the tiles -71.2 ps | `make top-placed-timing` |
@@ -151,7 +159,8 @@ Closed in this state of the repository:
   each of its eleven bad inputs, on the build of `runs/top-route-6.rst` and
   again on the build of `runs/top-finish-1.rst`).
 - Hand-off: `make handoff` builds all 19 views of both levels into
-  `build/handoff/` from the signed-off databases and checks that none is
+  `build/handoff/` from the routed databases that the sign-off runs read,
+  and checks that none is
   missing or empty (`runs/release-1.0.rst`, Hand-off). The GDS files are
   merged again on the way and carry a new date in their header, so
   sign-off must run after it: on the current build, the top's first run
@@ -197,6 +206,21 @@ Open, with the items that `signoff/pending` lists:
   more than 4 fF and got a second buffer, some with both buffers within
   6 um of the pin; how round 1 routed those short nets was not read
   (`runs/top-finish-1.rst`).
+- Figures of the interface that are measured or reckoned, not proven
+  (`runs/weight-order-1.rst`; Ageratum-TAA interface, sections Weight
+  streams and Result stream): the result latency of about 300 cycles
+  (longest seen 294), and the weight-order rates, each from one run.
+- The fabric reset's minimum (three `hclk` cycles plus six `clk` cycles) is
+  derived from the RTL for synchronizers that resolve a cycle late and
+  crossing paths at their 1 ns bound. Simulation has neither, and at that
+  length no bench run needs the register block's three settling cycles
+  after the reset; a bench run with the old three-cycle pulse at a `clk` of
+  5 to 7 ns counted passes wrongly (`runs/weight-order-1.rst`).
+- A compute reset clears the completion toggle one `clk` cycle after the
+  compute domain's reset flop that the fabric side copies. The fabric side
+  drops that change only if the copy of the reset arrives first, which the
+  crossing constraints (each path at most 1 ns) do not by themselves ensure
+  at 1 GHz; the delays of the two paths on the layout were not read.
 - Mutant survivors change nothing that a port shows in legal use. They stay
   listed because sign-off's own proof of that did not finish (Yosys was
   stopped for memory). In the tile's run, `u_drain.beat_valid` stuck at 0 in
@@ -227,7 +251,7 @@ Python 3 with NumPy.
 | `make scan-flush` | the scan shift simulation through every chain of both routed levels |
 | `make own-timing` | flat timing through the tiles, the models against flat, clock figures, cell mix and the scan inputs' and outputs' proofs |
 | `make top-placed-timing` | the top's own paths on the placed top at SS, ideal clocks, against -50 ps (`make top-placed-timing-selftest` shows it failing on the unrepaired placement) |
-| `make signoff` | both levels to GDS, the full `signoff run` of each, then the project's own checks |
+| `make signoff` | the tile to GDS with its hand-off views; the tile's full `signoff run` and floorplan check beside the top's flow to GDS; then the top's full `signoff run` and the flat timing checks beside the other own checks |
 | `make pictures` | the layout pictures in `runs/` |
 
 Build results go to `build/`, which can be a link to a folder elsewhere. CI
