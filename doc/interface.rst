@@ -409,7 +409,8 @@ value that ``PASS_LEN`` held when ``START`` was written, so a later write does
 not change a pass that has been started.
 
 What crosses between the clocks shows in the registers with the latency
-below, from the RTL. Edges are counted from the edge named, and a read whose
+below, from the RTL (``runs/weight-order-1.rst`` shows the earlier edges in
+simulation). Edges are counted from the edge named, and a read whose
 address phase ends at the edge given or later returns the new value. The
 later edge applies where a synchronizer resolves a cycle late or the
 crossing delay carries the change past the first edge.

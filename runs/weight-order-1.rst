@@ -119,6 +119,25 @@ is 294 cycles, at all-nonzero weights (the eight tokens of the last column
 chunk take three cycles each). The interface's figure of about 300 cycles
 is reckoned from the schedule; it is not proven.
 
+Crossing latencies
+------------------
+
+A monitor in the scratch bench (``+test=lattab``: six passes of K = 1,
+each ``START`` a little later in the ``clk`` phase than the one before)
+counted edges from the RTL's own signals: the ``clk`` edge where the pass
+queue takes the command after the ``hclk`` edge where ``cmd_req_h`` rises
+(the edge that ends the ``START`` write's data phase), the ``hclk`` edge
+where ``PASSES_STARTED`` counts, the ``clk`` edge where ``cmd_ack`` falls
+after that count, the ``hclk`` edge from which a read of ``STATUS`` shows
+``CMD_BUSY`` 0, and, from the ``clk`` edge that takes the 256th beat, the
+``hclk`` edges where ``PASSES_DONE`` and ``IRQ_STATUS.PASS_DONE`` count and
+from which ``COMPUTE_BUSY`` reads 0. In all six passes each came at the
+earlier of the two edges that the interface's table gives: the 4th ``clk``
+edge, then the 3rd ``hclk`` edge, the 3rd ``clk`` edge, the 3rd ``hclk``
+edge, and the 3rd ``hclk`` edge after the ``clk`` edge one and two cycles
+past the beat. Simulation has no metastability or crossing delay, so the
+later edges were not seen; the ``COMPUTE_RESET`` row was not measured.
+
 Fabric reset length
 -------------------
 
