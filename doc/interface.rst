@@ -238,7 +238,7 @@ A pass gives 256 result beats, one for each row i and token pair p
 beats of two passes can interleave, because each beat carries its row, its
 token pair and its pass number.
 
-With ``res_ready`` held high, the last beat of a pass leaves about 300
+With ``res_ready`` held high, the last beat of a pass leaves at most 300
 cycles after the pass's last activation chunk or the previous pass's last
 beat, whichever is later: 256 beats, the eight tokens of the last column
 chunk (which the feeder holds until the previous pass's drain commands have
@@ -409,11 +409,11 @@ value that ``PASS_LEN`` held when ``START`` was written, so a later write does
 not change a pass that has been started.
 
 What crosses between the clocks shows in the registers with the latency
-below, from the RTL (``runs/weight-order-1.rst`` shows the earlier edges in
-simulation). Edges are counted from the edge named, and a read whose
-address phase ends at the edge given or later returns the new value. The
-later edge applies where a synchronizer resolves a cycle late or the
-crossing delay carries the change past the first edge.
+below, from the RTL (``runs/weight-order-1.rst`` lists the rows seen at
+their earlier edge in simulation). Edges are counted from the edge named,
+and a read whose address phase ends at the edge given or later returns the
+new value. The later edge applies where a synchronizer resolves a cycle
+late or the crossing delay carries the change past the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +428,10 @@ crossing delay carries the change past the first edge.
    * - the compute domain takes a command
      - ``PASSES_STARTED`` counts
      - 3rd or 4th ``hclk`` edge after the ``clk`` edge that takes it
+   * - the compute domain takes a command
+     - ``COMPUTE_BUSY`` reads 1
+     - 3rd or 4th ``hclk`` edge after the ``clk`` edge one cycle after the
+       edge that takes it
    * - ``PASSES_STARTED`` counts
      - ``CMD_BUSY`` reads 0
      - 3rd or 4th ``hclk`` edge after the 3rd or 4th ``clk`` edge after the
@@ -490,17 +494,23 @@ Fabric reset (``hresetn``)
   only the reset synchronizer, so the slave cannot react to the pin sooner.
   The compute domain goes on, and passes that it holds run to completion and
   send their results. ``STATUS.STALE`` is set by the reset and clears once
-  ``COMPUTE_BUSY`` reads 0. ``COMPUTE_BUSY`` reads 1 for the first three
-  ``hclk`` cycles after the fabric reset, so that a pass taken just before
-  the reset is seen before ``STALE`` clears. After those cycles
+  ``COMPUTE_BUSY`` reads 0. The register block leaves reset at the 2nd or
+  3rd ``hclk`` edge after ``hresetn`` rises, and ``COMPUTE_BUSY`` reads 1 for
+  the three ``hclk`` cycles after that edge, so that a pass taken just
+  before the reset is seen before ``STALE`` clears. After those cycles
   ``COMPUTE_BUSY`` follows the compute domain with the latency given in
-  Registers, so ``STALE`` can read 1 for longer when ``clk`` is slow. While
-  ``STALE`` is set,
-  ``START`` is refused with ERROR, and pass completions are not counted in
-  ``PASSES_DONE`` and raise no interrupt. A start command that was crossing is
-  either taken by the compute domain before the reset reaches it, in which
-  case the pass runs and is not counted, or dropped. The master can tell the
-  two apart only by counting result beats.
+  Registers. The compute side holds its busy level until the 3rd or 4th
+  ``clk`` edge after the edge where the register block leaves reset, so
+  with no pass held, ``COMPUTE_BUSY``, and with it ``STALE``, reads 0 from
+  the 3rd or 4th ``hclk`` edge after that ``clk`` edge, and not before those
+  three cycles end (the 4th ``hclk`` edge after the register block leaves
+  reset). ``STALE`` therefore reads 1 for longer when ``clk`` is slow.
+  While ``STALE`` is set, ``START`` is refused with ERROR, and pass
+  completions are not counted in ``PASSES_DONE`` and raise no interrupt. A
+  start command that was crossing is either taken by the compute domain
+  before the reset reaches it, in which case the pass runs and is not
+  counted, or dropped. The master can tell the two apart only by counting
+  result beats.
 
   An access in the first cycle after ``hresetn`` rises is completed. Its
   address phase is captured, and the data phase has wait states until the

@@ -116,8 +116,22 @@ Result latency
 Over the eight mixed passes of ``+test=latency`` the result latency is 292,
 274, 268, 280, 268, 294, 287 and 279 cycles. The longest in all runs here
 is 294 cycles, at all-nonzero weights (the eight tokens of the last column
-chunk take three cycles each). The interface's figure of about 300 cycles
-is reckoned from the schedule; it is not proven.
+chunk take three cycles each).
+
+The interface bounds the latency at 300 cycles. A count by hand over the
+RTL's registers, which is not a proof, comes to 294 cycles at worst, the
+longest seen. At all-nonzero weights the port can take the last chunk with
+seven chunks ahead of it in the slowest tile's path: one in its last operand
+cycle, three in the window, two in the chunk buffer and one in the skid
+buffer. Token 7 then ends its operand cycles 21 cycles after the take, the
+drain buffer is complete 4 cycles later, the request and the grant are
+registered once each (2 cycles), the first beat is taken at the port 12
+cycles after the grant, and the 256 beats leave back to back because that
+round trip is shorter than a 16-beat burst, which makes 21 + 4 + 2 + 12 +
+255 = 294 cycles. Counted from the previous pass's last beat instead, the
+last column chunk waits 16 cycles after the previous pass's last drain
+command and its eight tokens take 24 cycles, which gives at most 288. The
+interface keeps 300 cycles, because the count is not proven.
 
 Crossing latencies
 ------------------
@@ -136,7 +150,8 @@ earlier of the two edges that the interface's table gives: the 4th ``clk``
 edge, then the 3rd ``hclk`` edge, the 3rd ``clk`` edge, the 3rd ``hclk``
 edge, and the 3rd ``hclk`` edge after the ``clk`` edge one and two cycles
 past the beat. Simulation has no metastability or crossing delay, so the
-later edges were not seen; the ``COMPUTE_RESET`` row was not measured.
+later edges were not seen. The ``COMPUTE_RESET`` row was not measured, nor
+the row for ``COMPUTE_BUSY`` rising, which the table gained later.
 
 Fabric reset length
 -------------------

@@ -208,7 +208,7 @@ Open, with the items that `signoff/pending` lists:
   (`runs/top-finish-1.rst`).
 - Figures of the interface that are measured or reckoned, not proven
   (`runs/weight-order-1.rst`; Ageratum-TAA interface, sections Weight
-  streams and Result stream): the result latency of about 300 cycles
+  streams and Result stream): the result latency bound of 300 cycles
   (longest seen 294), and the weight-order rates, each from one run.
 - The fabric reset's minimum (three `hclk` cycles plus six `clk` cycles) is
   derived from the RTL for synchronizers that resolve a cycle late and
